@@ -15,6 +15,9 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold
 export SYNTH_DONT_USE
 export SIGNOFF_SDC_DIR := /opt/signoff
 
+# The router's own forms of a few layout steps (see flow/common.tcl)
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
 RUN_SYNTH = $(SYNTH) tools/synth.tcl
 RUN_PNR = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 RUN_EQUIV = tools/equivalence.sh
