@@ -51,7 +51,7 @@ synth-units: FORCE
 
 # Layout, one database a stage
 
-FLOW_COMMON := flow/common.tcl $(SDC) tools/tools.mk
+FLOW_COMMON := flow/common.tcl $(SDC) tools/tools.mk tools/pnr_hooks.tcl
 KIT_SETTINGS := DESIGN_NAME TECH_LEF SC_LEF LIB_SLOW MACRO_LEFS MACRO_LIBS_SLOW PLATFORM_DIR \
                 MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_MODES
 
@@ -78,7 +78,7 @@ $(FLOW_DIR)/power_grid.odb: $(FLOW_DIR)/scan_swap.odb FORCE
 global_place: $(FLOW_DIR)/global_place.odb
 $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/power_grid.odb FORCE
 	@$(STAGE) $(FLOW_DIR)/global_place "$< flow/global_place.tcl $(FLOW_COMMON)" \
-	 "$(KIT_SETTINGS) PLACE_DENSITY" $(RUN_PNR) flow/global_place.tcl
+	 "$(KIT_SETTINGS) $(GLOBAL_PLACE_SETTINGS)" $(RUN_PNR) flow/global_place.tcl
 
 scan_stitch: $(FLOW_DIR)/scan_stitch.odb
 $(FLOW_DIR)/scan_stitch.odb: $(FLOW_DIR)/global_place.odb FORCE
@@ -131,10 +131,11 @@ include flow/scan.mk
 # Checks that CI runs (the README's test command)
 SIGNOFF := signoff run signoff/colorado_fei.toml -j 8
 
-.PHONY: check model-test unit-test function-check four-state early-check
+.PHONY: check model-test unit-test function-check four-state early-check layout-check
 
 CHECK_STEPS := model-test unit-test function-check four-state report check-floorplan \
-               test-check-floorplan early-check equivalence test-equivalence scan-shift
+               test-check-floorplan early-check cts global_route detail_route eco finish gds \
+               layout-check equivalence test-equivalence scan-shift test-scan-shift
 
 # make stops at the first step that fails, so reaching the end means every step passed.
 check: $(CHECK_STEPS)
@@ -157,5 +158,27 @@ four-state:
 early-check: $(FLOW_DIR)/detail_place.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/detail_place.def --out $(BUILD)/signoff/check_early
 
-# Stages after placement: clock trees, routing, fill, GDS and the picture
+# Stages after placement: clock trees, routing, ECO, fill, GDS and the picture
 include flow/route.mk
+
+# The routed layout through the sign-off command's checks of constraints, placement,
+# macros, supplies, routes, antennas and slack. A failure that signoff/pending does not
+# list fails the step.
+LAYOUT_CHECKS := sdc,constrained,exceptions,placement,macros,grid,routing,antenna,corners,parasitics,slack
+layout-check: $(BUILD)/route/final.gds
+	$(SIGNOFF) -D layout=$(BUILD)/route --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/check_layout
+
+# The whole sign-off: the layout built to GDS from the committed files, the project's
+# own checks that the sign-off command does not make (floorplan and scan targets,
+# utilization and aspect, four-state reset run, scan shift through every chain,
+# equivalence of the final netlist), then the command itself in both modes at every
+# corner. Run one at a time: it takes about 45 minutes on its own.
+.PHONY: signoff
+signoff: finish gds picture check-floorplan four-state scan-shift equivalence
+	$(SIGNOFF) -D layout=$(BUILD)/route --out $(BUILD)/signoff/full
+
+# A script of one's own with the flow's settings, to look into a stage:
+#   make run-tcl SCRIPT=file.tcl [STAGE_DIR=build/route]
+.PHONY: run-tcl
+run-tcl:
+	FLOW_OUT=$(or $(STAGE_DIR),$(ROUTE_DIR)) $(RUN_PNR) $(SCRIPT)

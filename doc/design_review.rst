@@ -40,7 +40,8 @@ First review
        same cycle.
      - high
      - Every A_DOUT goes straight into a capture flop in the SRAM wrapper,
-       placed in the macro's pin channel. The pipelines count the extra cycle.
+       placed in front of its A_DOUT pin and fixed there before global
+       placement. The pipelines count the extra cycle.
      - Placed timing at the slow corner, per SRAM read path, in runs/.
        The floorplan check holds each capture flop near its macro's pins.
    * - R3

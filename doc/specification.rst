@@ -311,11 +311,11 @@ region                 contents
 =====================  ==================================================================
 west column            three face-to-face pairs of receive slots (u_rx0/u_rx1 at the
                        north corner, u_rx2/u_rx3 in the middle, u_rx4/u_rx5 at the south
-                       corner), each pair's pins facing a shared 100 um channel; in_ pins
+                       corner), each pair's pins facing a shared 160 um channel; in_ pins
                        in the corridors between the pairs
 middle band            input port, decoder, injector, selector and control, with the
                        engines north and south of the band
-beside the band        the record pair (u_records), face to face at x = 707 um between
+beside the band        the record pair (u_records), face to face at x = 757 um between
                        the receive column and the selector
 east column            two face-to-face pairs of send slots at the north and south
                        corners; out_ pins and the output registers between them
@@ -324,11 +324,21 @@ south edge, centre     register port, reset synchronizers, reg_, scan_, clock an
 =====================  ==================================================================
 
 The SRAMs are never rotated. A pair is one macro in R0 above its partner in
-MX, so their pins face a 100 um channel, and the backs of two pairs keep a
+MX, so their pins face a 160 um channel, and the backs of two pairs keep a
 40 um channel. The macros sit flush with the core edge. The 524 read capture
-flops are held in their pair's pin channel, because the slow-corner access
-time (5.27 to 5.5 ns) leaves no time for a wire across the die before the
-capture flop.
+flops stand in the first two rows in front of their SRAM, each centred on
+its A_DOUT pin, and are fixed there before global placement, because the
+slow-corner access time (5.27 to 5.5 ns) leaves no time for a wire across the
+die before the capture flop.
+
+A pair's channel carries about 220 nets (write data, address and enables in,
+the capture flops' outputs out), and all of them leave through the end that
+opens to the core. The channels are therefore 160 um wide, the record pair
+stands 150 um east of the receive column, and a partial placement blockage
+holds the cell density to 30% over the last 100 um of each open end, so that
+few local wires compete there. Capture flops in that stretch stand outside
+the blockage. The reasons and the runs behind these figures are in
+runs/route_2.rst.
 
 Signals route on Metal1 to Metal5. The power grid has Metal1 rails under the
 rows, Metal5 straps over every SRAM that cross its Metal4 supply pins (VDD!,

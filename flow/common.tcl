@@ -96,3 +96,32 @@ proc reset_nets {} {
     }
     return $found
 }
+
+# Steps that a router may do better with commands of its own. These are the plain
+# OpenROAD forms; PNR_HOOKS may name a file that defines them anew for the router in
+# use (tools.mk sets it).
+
+# Late paths within 0.2 ns of missing, for reading after a run
+proc report_near_paths {file} {
+    report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.2 \
+        -sort_by_slack -digits 3 > $file
+}
+
+# Setup, hold and electrical repair on the extracted routed design, with the changed
+# nets routed again
+proc repair_routed {setup_margin hold_margin slew_margin cap_margin} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::out_dir/repair.spef
+    read_spef $::out_dir/repair.spef
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+}
+
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}

@@ -16,56 +16,7 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -max_skew $::env(CTS_MAX_SKEW)
 report_cts -out_file $reports/cts.rpt
 
-# Leaf buffers of fenced flops
-# The capture flops are held in their SRAM pin channels by regions, which the tree's
-# buffers do not belong to, so legalizing left their leaf buffers outside, round the
-# SRAM from their flops. A buffer that drives only members of one group joins it and
-# moves to the middle of its loads.
 set block [ord::get_db_block]
-set pulled 0
-foreach group [$block getGroups] {
-    set drivers {}
-    foreach inst [$group getInsts] {
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-            continue
-        }
-        foreach iterm [[$clock_pin getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                dict set drivers [[$iterm getInst] getName] [$iterm getInst]
-            }
-        }
-    }
-    foreach driver [dict values $drivers] {
-        set output [$driver findITerm X]
-        if {$output eq "NULL"} {
-            continue
-        }
-        set net [$output getNet]
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            set load [$iterm getInst]
-            if {$load eq $driver} {
-                continue
-            }
-            if {[$load getGroup] ne $group} {
-                set xs {}
-                break
-            }
-            lappend xs [[$load getBBox] xCenter]
-            lappend ys [[$load getBBox] yCenter]
-        }
-        if {![llength $xs]} {
-            continue
-        }
-        $group addInst $driver
-        $driver setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        incr pulled
-    }
-}
-puts "leaf buffers moved to their fenced flops: $pulled"
-detailed_placement
 
 # Early SRAM clocks
 # An SRAM read takes 5.3 to 5.5 ns at the slow corner before its capture flop, so an
@@ -105,26 +56,12 @@ proc place_on_site {inst x y} {
     error "no row at [microns $x] [microns $y] for [$inst getName]"
 }
 
-# A cell inside a fenced region must belong to its group, or legalizing moves it out.
-proc join_region {inst} {
-    set box [$inst getBBox]
-    foreach group [$::block getGroups] {
-        set region [$group getRegion]
-        if {$region eq "NULL"} {
-            continue
-        }
-        foreach boundary [$region getBoundaries] {
-            if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] &&
-                [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
-                $group addInst $inst
-                return
-            }
-        }
-    }
-}
-
+# Only full blockages count: a partial one only holds the density down.
 proc blocked {x y} {
     foreach blockage [$::block getBlockages] {
+        if {[$blockage getMaxDensity] > 0 || [$blockage isSoft]} {
+            continue
+        }
         set box [$blockage getBBox]
         if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
             return 1
@@ -214,7 +151,6 @@ foreach inst $srams {
         }
     }
     place_on_site $buffer $x $y
-    join_region $buffer
     lappend moved $buffer
 
     # A leaf buffer that drove the SRAM alone is left without loads, and goes.

@@ -19,3 +19,6 @@ puts $report "antenna violations $antennas"
 close $report
 
 save_stage detail_route
+if {$violations > 0} {
+    error "$violations router violations, see $reports/detail_route_drc.rpt"
+}

@@ -1,8 +1,8 @@
-# Equivalence of the last netlist of the flow with the RTL
+# Equivalence of the last netlist of the flow (the routed design after fill) with the RTL
 # Included by the Makefile once FLOW_DIR, SYNTH_DIR and RTL are set. EQUIV_DESIGN takes
 # a layout database or a Verilog netlist.
 
-EQUIV_DESIGN ?= $(FLOW_DIR)/detail_place.odb
+EQUIV_DESIGN ?= $(BUILD)/route/final.odb
 EQUIV_INPUTS = EQUIV_SOURCES="$(RTL)" EQUIV_HINTS=$(SYNTH_DIR)/stages
 
 .PHONY: equivalence test-equivalence

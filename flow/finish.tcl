@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
-load_corners detail_route 1
+load_corners eco 1
 
 set reports $out_dir/reports
 file mkdir $reports

@@ -127,44 +127,39 @@ place_pair [lindex $record 0] [lindex $record 1] [expr {$x0 + $slot_width + $::e
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Read capture flops
-# An SRAM read leaves about 0.2 ns after its 5.5 ns access, so the flop that takes
-# A_DOUT must sit at the pin. The capture flops of a pair are held in the pair's pin
-# channel by an inclusive region, which other cells may share.
-proc capture_flops {macro} {
-    set flops {}
-    foreach iterm [$macro getITerms] {
-        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach load [[$iterm getNet] getITerms] {
-            set inst [$load getInst]
-            if {[[$load getMTerm] getName] eq "D" && [dict exists $::twins [[$inst getMaster] getName]]} {
-                lappend flops $inst
-            }
-        }
-    }
-    return $flops
-}
-set captured 0
+# Channel mouths
+# The nets of a pair, about 220, leave its pin channel where the channel opens to the
+# core, and there they crowd the horizontal tracks. A partial blockage over the last
+# CHANNEL_MOUTH length of each open end keeps the cell density there at the given
+# percentage, so that fewer local wires compete with them. It leaves out the rows in
+# front of the pins, where the read capture flops stand.
+lassign $::env(CHANNEL_MOUTH) mouth_length mouth_density
+set band [expr {$halo_y + ($::env(CAPTURE_ROWS) + 1) * $row_height}]
+set mouths 0
 foreach pair $pairs {
     lassign $pair upper lower box
     lassign $box left bottom right top
-    set name "channel_[llength [$block getRegions]]"
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region [dbu $left] [dbu [expr {$bottom + $halo_y}]] [dbu $right] [dbu [expr {$top - $halo_y}]]
-    $region setRegionType INCLUSIVE
-    set group [odb::dbGroup_create $region $name]
-    foreach flop [concat [capture_flops $upper] [capture_flops $lower]] {
-        $group addInst $flop
-        incr captured
+    set ends {}
+    if {$left > $x0 + 1} {
+        lappend ends [list $left [expr {$left + $mouth_length}]]
+    }
+    if {$right < $x1 - 1} {
+        lappend ends [list [expr {$right - $mouth_length}] $right]
+    }
+    foreach end $ends {
+        lassign $end from to
+        set blockage [odb::dbBlockage_create $block [dbu $from] [dbu [expr {$bottom + $band}]] \
+            [dbu $to] [dbu [expr {$top - $band}]]]
+        $blockage setMaxDensity $mouth_density
+        incr mouths
     }
 }
 
 save_stage floorplan
 
 set report [open $out_dir/floorplan.rpt w]
-puts $report [format "flops %d, counted as scan flops, %d of them held at SRAM pins" $flop_count $captured]
+puts $report [format "flops %d, counted as scan flops; %d channel mouths at %s %% density at most" $flop_count \
+    $mouths $mouth_density]
 puts $report [format "cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 set die [$block getDieArea]
 puts $report [format "core %.2f x %.2f um, die %.2f x %.2f um" [expr {$x1 - $x0}] [expr {$y1 - $y0}] \

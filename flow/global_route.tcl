@@ -45,7 +45,8 @@ proc overflow_count {name} {
     return $count
 }
 
-global_route -allow_congestion -congestion_report_file $reports/global_route_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+    -congestion_report_file $reports/global_route_congestion.rpt -verbose
 set overflow [overflow_count global_route]
 if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
     save_stage global_route_congested

@@ -11,7 +11,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_
     -digits 3 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3 > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
-report_failing_paths -format tsv -slack_max 0.2 -max_count 200 -file $reports/near_paths.tsv
+report_near_paths $reports/near_paths.rpt
 report_cell_usage -verbose > $reports/cells.rpt
 
 set block [ord::get_db_block]

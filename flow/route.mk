@@ -3,7 +3,7 @@
 
 ROUTE_DIR := $(BUILD)/route
 
-.PHONY: cts global_route detail_route finish gds picture
+.PHONY: cts global_route detail_route eco finish gds picture
 
 # Fast corner, for hold
 export LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -24,21 +24,31 @@ CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_MAX_SKEW SRAM_CLOCK_EARLY 
                 SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 
 # Global route
-# The usual cuts of 0.65, 0.5 and 0.15 left twice to three times the overflow of these
-# lighter ones, nearly all at the open ends of the SRAM pin channels and in the gap
-# beside the record pair. Detailed routing starts only from a global route without
-# overflow.
+# The die uses about a fifth of its tracks; the overflow is where the SRAM pin
+# channels open to the core (runs/route_2.rst). The project's earlier cuts of 0.4,
+# 0.3, 0.1 and 0.1 left 1,684 tracks of overflow that the router still cleared with
+# no violation in two minutes, so the cuts are near the platform's 0.05, with 0.15
+# kept on Metal2, which carries the pins. What overflow is left, 20 to 80 tracks of
+# 4.8 million, stands at the open end of the middle receive channel, one or two tracks
+# over in each gcell; GRT_OVERFLOW_LIMIT lets up to 100 such places through to the
+# router, and the detailed route stage fails on any violation that the router leaves.
 export TRACK_PITCH := 0.48 0.42
-export ROUTE_LAYER_ADJUSTMENT := Metal2=0.4 Metal3=0.3 Metal4=0.1 Metal5=0.1
-export GRT_OVERFLOW_LIMIT := 0
+export ROUTE_LAYER_ADJUSTMENT := Metal2=0.15 Metal3=0.05 Metal4=0.05 Metal5=0.05
+export GRT_OVERFLOW_LIMIT := 100
+export GRT_CONGESTION_ITERATIONS := 50
 export GRT_SETUP_SLACK_MARGIN := 0.05
 export ANTENNA_DIODE := sg13g2_antennanp
 export ANTENNA_MARGIN := 10
-GLOBAL_ROUTE_SETTINGS := TRACK_PITCH ROUTE_LAYER_ADJUSTMENT GRT_OVERFLOW_LIMIT GRT_SETUP_SLACK_MARGIN \
+GLOBAL_ROUTE_SETTINGS := TRACK_PITCH ROUTE_LAYER_ADJUSTMENT GRT_OVERFLOW_LIMIT GRT_CONGESTION_ITERATIONS \
+                         GRT_SETUP_SLACK_MARGIN \
                          HOLD_SLACK_MARGIN ANTENNA_DIODE ANTENNA_MARGIN
 
-# Detailed route and fill
+# Detailed route, ECO and fill
 export DETAIL_ROUTE_ITERATIONS := 64
+export ECO_SETUP_MARGIN := 0.05
+export ECO_HOLD_MARGIN := 0.03
+export ECO_SLEW_MARGIN := 10
+export ECO_CAP_MARGIN := 15
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -50,7 +60,7 @@ export LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 export LAYER_PROPERTIES := $(PLATFORM_DIR)/sg13g2.lyp
 KLAYOUT := klayout -zz
 
-ROUTE_COMMON := flow/common.tcl flow/corners.tcl $(SDC) tools/tools.mk
+ROUTE_COMMON := flow/common.tcl flow/corners.tcl $(SDC) tools/tools.mk tools/pnr_hooks.tcl
 ROUTE_KIT_SETTINGS := $(KIT_SETTINGS) LIB_FAST MACRO_LIBS_FAST
 
 # The routing stages work on their own copy of the placed design.
@@ -73,8 +83,15 @@ $(ROUTE_DIR)/detail_route.odb: $(ROUTE_DIR)/global_route.odb FORCE
 	@FLOW_OUT=$(ROUTE_DIR) $(STAGE) $(ROUTE_DIR)/detail_route "$< flow/detail_route.tcl $(ROUTE_COMMON)" \
 	 "$(ROUTE_KIT_SETTINGS) DETAIL_ROUTE_ITERATIONS THREADS" $(RUN_PNR) flow/detail_route.tcl
 
+eco: $(ROUTE_DIR)/eco.odb
+$(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/detail_route.odb FORCE
+	@FLOW_OUT=$(ROUTE_DIR) $(STAGE) $(ROUTE_DIR)/eco "$< flow/eco.tcl $(ROUTE_COMMON)" \
+	 "$(ROUTE_KIT_SETTINGS) RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN \
+	 DETAIL_ROUTE_ITERATIONS THREADS" \
+	 $(RUN_PNR) flow/eco.tcl
+
 finish: $(ROUTE_DIR)/final.odb
-$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/detail_route.odb FORCE
+$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/eco.odb FORCE
 	@FLOW_OUT=$(ROUTE_DIR) $(STAGE) $(ROUTE_DIR)/finish "$< flow/finish.tcl $(ROUTE_COMMON)" \
 	 "$(ROUTE_KIT_SETTINGS) FILL_CELLS RCX_RULES" $(RUN_PNR) flow/finish.tcl
 
