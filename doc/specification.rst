@@ -13,6 +13,18 @@ The ports and registers are specified in the interface document
 (Colorado-FEI interface). This document describes what the block does and how
 it is built.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit cbc5f7c ("Core reset: stretch counter cleared by
+the synchronized reset"). The routed layout of that RTL meets setup and hold
+in the flow's extraction in both modes at both corners, so no later run has
+asked for an RTL change. A change to rtl/ from here on needs a reason from a
+sign-off report, a review finding or a failing test, named in its commit
+message. At freeze the floorplan, sized for 66% utilization at the start,
+gives a core of 2616.48 x 1867.32 um (4.886 mm2) and a die of
+2636.64 x 1890.00 um (4.983 mm2).
+
 The code
 --------
 

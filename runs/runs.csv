@@ -13,3 +13,5 @@ flow-10,detailed placement,0.084,0.00,-0.382,,,2514129,flow_7.rst
 route-1,whole sign-off (routed),-2.768,-92.11,0.045,11617,0,2645910,signoff_first.rst
 route-2,detailed route (trial without capture-flop regions),-0.193,-0.49,0.088,3700,0,,signoff_first.rst
 flow-11,detailed placement,0.069,0.00,-0.427,,,2511654,signoff_first.rst
+route-2g,"detailed route and ECO, 140 um channels (trial)",0.417,0.00,0.083,1684,0,,route_2.rst
+route-3,"detailed route, ECO and fill (committed flow)",0.077,0.00,0.099,82,0,3418944,route_2.rst
