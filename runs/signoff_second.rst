@@ -8,8 +8,14 @@ then the whole sign-off command in both modes at the three corners::
 
     make signoff SIGNOFF="signoff run signoff/colorado_fei.toml -j 6 --record"
 
-The figures are in runs/signoff.csv. RTL and synthesis are those of the RTL
-freeze (commit cbc5f7c).
+It ran for about 63 minutes beside other jobs and ended SIGNOFF FAIL with 25
+checks passed; failed: crossings, slack, clocks; open: electrical. The
+figures are in runs/signoff.csv. RTL and synthesis are those of the RTL
+freeze (commit cbc5f7c). The run read signoff/pending as it stood before
+this record: the slack and crossings rows were added from its results, and
+the clocks row, which it found with nothing under it, was removed, so the
+same layout now reads slack, crossings and electrical as open and clocks as
+passed.
 
 Own checks
 ----------
@@ -44,14 +50,24 @@ electrical     open    18 of 19: port_buffers, rst_n meets logic with no port
                        buffer; slew, capacitance and fanout pass at every corner
 parasitics,    pass    the kit's extraction rules are nominal only: max and min RC
 corners                are its capacitance times 1.12 and 0.88
-slack          open    setup/func/slow -0.148 ns, 3 of 54,738 endpoints, worst
+slack          fail    setup/func/slow -0.148 ns, 3 of 54,738 endpoints, worst
                        u_decoder.u_chien.lambda_term[12][8] to lambda_term[12][6];
                        hold, recovery and removal met in both modes at all corners
 coverage       pass
 macros         pass
-clocks         pass    16 of 16 on the layout; the pending row for the clock pin
-                       slew of the first layout had nothing left under it and was
-                       removed
+clocks         fail    16 of 17: every item on the layout passes; the pending row
+                       for the first layout's clock pin slew had nothing left under
+                       it, and has been removed
+drc            pass    main rules; extra rules and density not run
+lvs            pass    11 of 11; SRAMs as the kit's black boxes
+routing        pass    6 of 6
+gatesim        pass    24 of 24
+rtl, mutants   pass
+power          pass    205.3 mW on the workload at typical (clock 46.9 mW,
+                       sequential 138.8 mW, macros 3.4 mW)
+ir             pass    VDD 0.205% (2.46 mV), VSS 0.179% (2.15 mV) from 646 and 630
+                       TopMetal2 feed points
+goals          pass    flagged interval 272, miscorrect 465.5 x 2 = 931
 sdc,           pass
 constrained,
 exceptions
