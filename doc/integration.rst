@@ -238,11 +238,13 @@ Over and around the block
 * TopMetal2 over the block belongs to the chip, and the block's GDS has no
   shape on it.
 * The block's GDS holds filler cells but no metal or active fill. The kit's
-  density rules, run on the route-3 layout, flag the global density of
-  Metal1 to Metal5, TopMetal1 and TopMetal2 and the fill rules MxFil.h
-  (runs/drc_extra.rst). The chip's fill must cover the block's area on every
-  layer that those rules name. Fill over the block adds capacitance that the
-  views were extracted without.
+  density rules, run on both released layouts, flag the global density of
+  Activ (32.8% of 35%), Metal1 (31.2% of 35%), Metal2 to Metal5 (8 to 15%),
+  TopMetal1 and TopMetal2, the 800 um windows of Activ at the south-west
+  corner (23.6% of 25%) and of Metal2 to Metal5 (runs/drc_extra.rst). The
+  chip's fill must cover the block's area on every layer that those rules
+  name. Fill over the block adds capacitance that the views were extracted
+  without.
 * The pins carry antenna areas in the abstract, so the chip's router can
   repair antennas on the nets that reach them.
 
@@ -308,13 +310,18 @@ The sign-off command judges the block flat from its RTL, netlist, DEF and
 GDS: function, timing in both modes at every corner, electrical rules, DRC
 with the kit's main rules, LVS, antennas, the supply grid and IR drop. It
 does not judge the views above against the layout, which the views check
-does for ports, corners, nets and chain ends but not for timing. The kit's
-extra DRC rules and its density rules were not run on the block, and the
-shift mode's crossings are not searched.
+does for ports, corners, nets and chain ends but not for timing. It leaves
+out the kit's extra DRC rules and its density rules, which were run apart
+(runs/drc_extra.rst: the 272 extra rules clean on both released layouts;
+of the rule tables, offgrid marks Metal1 pin-purpose shapes inside the
+kit's SRAM cells, which the chip's own deck will see too; density flags the
+chip's fill), and it does not search the shift mode's crossings.
 
-The frozen database (closure-1) is signed off: the third whole sign-off run
-(runs/signoff_third.rst, commit d715d64) ended SIGNOFF PASS with 29 checks
-passed and nothing in signoff/pending. Its worst slacks were these.
+Release 1.0 is commit 82fe0f6. Both databases were rebuilt from a fresh
+clone of it and signed off there (runs/release_1.rst). The frozen database
+(closure-1): ``make signoff`` with ``--record`` ended SIGNOFF PASS with 29
+checks passed and nothing in signoff/pending, and its release run ended
+SIGNOFF PASS with 30 checks passed. Its worst slacks were these.
 
 =====  ===============  ==========  =========
 mode   corner           setup (ns)  hold (ns)
@@ -329,4 +336,7 @@ shift  fast_1p32V_m40C  +4.455      +0.067
 
 The kit-update ECO database is judged by its own configuration
 (signoff/colorado_fei_eco.toml), whose corners carry the updated
-capacitance; runs/kit_eco.rst gives its run and figures.
+capacitance: SIGNOFF PASS with 30 checks passed in the same fresh clone,
+setup +0.209 ns and hold +0.075 ns, and its release run ended SIGNOFF PASS
+with 31 checks passed.
+runs/kit_eco.rst gives the ECO and its figures.

@@ -17,3 +17,5 @@ route-2g,"detailed route and ECO, 140 um channels (trial)",0.417,0.00,0.083,1684
 route-3,"detailed route, ECO and fill (committed flow)",0.077,0.00,0.099,82,0,3418944,route_2.rst
 closure-1,"detailed route, ECO, fill and final timing (committed flow)",0.210,0.00,0.067,0,0,3394188,closure_1.rst
 eco-1,"kit-update ECO on closure-1, updated kit (committed eco/)",0.209,0.00,0.075,,0,3452185,kit_eco.rst
+release-1,"whole sign-off and release run from a fresh clone, frozen database",0.210,0.00,0.067,0,0,3394188,release_1.rst
+release-1-eco,"whole sign-off and release run from a fresh clone, ECO database",0.209,0.00,0.075,,0,3452185,release_1.rst
