@@ -88,19 +88,19 @@ layouts have filler cells but no metal or active fill, so the rules flag
 what the chip's fill must supply. Figures of closure-1, with the ECO
 layout's in brackets where they differ:
 
-==================  =======  ===========  =====================================
-rule                markers  minimum      measured
-==================  =======  ===========  =====================================
-AFil.g              1        35% global   Activ 32.8% (33.1%)
-AFil.g2             2        25% a window Activ 23.6% and 23.7% in two 800 um
-                                          windows at the south-west corner
-M1.j                1        35% global   Metal1 31.2% (31.6%)
-M2.j to M5.j        1 each   35% global   Metal2 12.6%, Metal3 15.1%, Metal4
-                                          13.1%, Metal5 8.2%
-TM1.c, TM2.c        1 each   25% global   TopMetal1 5.8%, TopMetal2 0%
-M2Fil.h to M5Fil.h  24 each  25% a window 5.5% to 24.5% across the 800 um
-                                          windows
-==================  =======  ===========  =====================================
+==================  =======  =============  =====================================
+rule                markers  minimum        measured
+==================  =======  =============  =====================================
+AFil.g              1        35% global     Activ 32.8% (33.1%)
+AFil.g2             2        25% a window   Activ 23.6% and 23.7% in two 800 um
+                                            windows at the south-west corner
+M1.j                1        35% global     Metal1 31.2% (31.6%)
+M2.j to M5.j        1 each   35% global     Metal2 12.6%, Metal3 15.1%, Metal4
+                                            13.1%, Metal5 8.2%
+TM1.c, TM2.c        1 each   25% global     TopMetal1 5.8%, TopMetal2 0%
+M2Fil.h to M5Fil.h  24 each  25% a window   5.5% to 24.5% across the 800 um
+                                            windows
+==================  =======  =============  =====================================
 
 Both layouts give the same 106 markers. An earlier run on the route-3
 layout gave 101 (no AFil markers, 94 window markers), since its cells and
