@@ -426,3 +426,192 @@ stage of a synchronizer. The engines and the decoder stages are clock-gated
 through the kit's scan clock gate (sg13g2_slgcp_1), which scan_en holds open.
 The scan ports stand in the RTL with scan_out tied low. The chains are
 stitched in the layout.
+
+Release 1.1: spare cells and a metal-only change
+------------------------------------------------
+
+The database that goes to the chip is the kit-update one (colorado_fei_eco).
+Release 1.0 holds no spare cells, so once its base masks are made any logic
+fix would need new ones. Release 1.1 puts spare cells into that database and
+proves them with a functional change made in metal alone, signed off as a
+third database, colorado_fei_metal. The frozen database, its flow and its 1.0
+sign-off stay as they are.
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster holds 16 spare cells and the tie cells that hold their inputs:
+
+=====================  =====  ==================================================
+cell                   count  use in a fix
+=====================  =====  ==================================================
+sg13g2_nand2_2         2      any two-input function with the inverters
+sg13g2_nor2_2          2
+sg13g2_inv_2           2      polarity changes, such as a register's reset value
+sg13g2_and2_2          1
+sg13g2_or2_2           1      a term added to a sum, such as a read bit
+sg13g2_xor2_1          1      parity, comparison
+sg13g2_mux2_1          1      a select or a hold
+sg13g2_a21oi_1         1
+sg13g2_o21ai_1         1
+sg13g2_buf_4           1      a long wire out and back
+sg13g2_sdfrbp_1        1      a new register bit
+sg13g2_antennanp       2      an antenna fix, since a metal change cannot add a diode
+sg13g2_tielo           3      holds 23 spare inputs low; constants for a fix
+sg13g2_tiehi           2      holds 10 spare inputs high; constants for a fix
+=====================  =====  ==================================================
+
+None of these is a cell that the kit update bans. The plan gives one tiehi and
+one tielo a cluster; the Liberty's fanout limit of 8 holds for a tie cell's
+output as for any other, and the electrical repair already splits every tie
+net of the design at 8 loads, so the 33 tied inputs of a cluster take five tie
+cells (8 + 8 + 7 low, 8 + 2 high), 21 cells in all. Every input is tied, the
+diodes' pins too, so each output sits at a known level: the spare flop's CLK,
+RESET_B, D, SCD and SCE are tied low, which holds it in reset with Q at 0,
+clocked by nothing and in no chain until a fix connects it. Outputs are left
+open.
+
+Clusters stand on a square grid of 260 um pitch over the core, centred on it,
+wherever a grid point lies in the standard-cell area (rows that no SRAM, halo
+or blocked channel covers), and are named spare_ROW_COL_TYPE_N by grid row
+and column (0 at the south-west), cell type without the kit's prefix and
+drive, and an index. Eight more stand off the grid and are named
+spare_NAME_TYPE_N: one in the middle of each of the six SRAM pairs' pin
+channels (rx01, rx23, rx45, tx01, tx23 and rec, named by pair), in the
+blocked middle between the two bands of capture rows, since a route can't
+cross an SRAM and a capture flop mid-channel is far from either end; and two
+beside the register port and the control unit (regs and control), at the
+mean place of each unit's registers, where small fixes are likeliest. The
+register port's cluster records nets of both clocks, every other cluster
+those of clk. The core's standard-cell area is 3.53 mm2 (4.886 mm2 of
+core less 0.807 mm2 of SRAMs and 0.551 mm2 of blocked channels, from the
+floorplan's report), which a 260 um grid covers with about 52 points: about 60
+clusters and 1,260 cells, about 1% of the logic cells.
+
+The clusters go in with the kit-update ECO (eco/kit_update.tcl), after the
+banned cells are swapped and in the same incremental routing round: each
+cluster's cells are put at its point and legalized into free sites around it
+with every other cell held, then fixed and marked dont_touch, so that the
+repair that follows and the fill leave them alone. A channel cluster is
+packed row by row onto free sites of the channel's middle, and the cluster's
+box is then cut out of the channel's placement blockage, so that the placement
+check sees no cell under a blockage; the rest of the blockage stays. The floorplan and scan check counts a flop whose name and ties mark
+it as a spare as a spare, not as a flop without scan, and fails on any other
+flop that is in no chain.
+
+When the clusters are placed, the ECO records beside each one the nearest
+clock net that a spare flop may take, and the nearest reset net:
+
+* clock: a leaf net of the register tree of the cluster's own clock (clk,
+  or cfg_clk for the register port's clusters) whose path from the root
+  passes no clock gate, which drives registers and no SRAM clock pin, which
+  has fewer than 8 sinks (Liberty's fanout limit), and whose arrival at the
+  slow corner lies within the spread of the registers' arrivals;
+* reset: a net of the reset tree, driven by a buffer of the tree, with fewer
+  than 8 loads.
+
+Every leaf of the register tree arrives within the registers' spread, since
+the registers' arrivals are the leaves' own, so the last clock condition
+removes no net; it stays as a guard for a tree that a later ECO changes. The
+nets that pass are not always near: on the kit-update database (spare report
+of the signed-off run) the recorded clock net lies more than 300 um from its
+cluster for 29 of the 61 recorded clock nets, 911 um at most (median 264 um),
+and the reset net for 39 of 61, 1,895 um at most, because the tree's leaves
+with a free load are few. A fix that takes a spare flop far from a recorded
+net either routes that far, at the delay given below, or takes a nearer leaf
+and splits its load. This is a weakness of the grid, listed in the design
+review.
+
+The spare report (make spare-report) gives the count by cell type, the
+spares' share of the logic cells and of the cell area, the largest Manhattan
+distance from any logic cell to the nearest cluster and to the nearest spare
+flop, and for each cluster its recorded clock and reset nets with their sink
+counts and arrivals.
+
+Delay of a fix
+~~~~~~~~~~~~~~
+
+A fix goes from the logic out to a cluster and back. Its wire is taken in
+equal legs on Metal2 and Metal3 at the updated kit's slow-corner resistance
+and capacitance (2.535 and 1.543 ohm/um, 0.2178 and 0.2355 fF/um, in the
+layer rules that the kit update writes), and its delays from the slow
+Liberty's tables (1.08 V, 125 C): the growth of the driving cell's delay
+under the wire's load, taken for an sg13g2_nand2_2, the Elmore delay of the
+wire out, the spare's delay at its input slew (never below the nominal
+0.3 ns) and its load (the wire back and one sg13g2_nand2_2 input), the wire
+back, and the growth of the next stage's delay at the slew that arrives
+there. The near case is 60 um each way, the distance from the register port's
+logic to its own cluster; the remote case is 532 um each way, the largest
+Manhattan distance from a logic cell to the nearest cluster that the spare
+report measures on the kit-update database (a cell at 10, 465 um, near the
+rx45 pin channel's cluster). scripts/spare_delay.py derives the table, which
+is committed as doc/spare_delay.txt with the command that made it.
+
+==============  ==========================  ============================
+spare           near, 60 um (ns)            remote, 532 um (ns)
+==============  ==========================  ============================
+sg13g2_buf_4    0.360                       1.195
+sg13g2_inv_2    0.256                       1.454
+sg13g2_nand2_2  0.318                       1.742
+sg13g2_nor2_2   0.348                       1.926
+sg13g2_and2_2   0.387                       1.401
+sg13g2_or2_2    0.429                       1.429
+sg13g2_a21oi_1  0.458                       2.839
+sg13g2_o21ai_1  0.522                       3.152
+sg13g2_mux2_1   0.507                       1.888
+sg13g2_xor2_1   0.501                       2.842
+==============  ==========================  ============================
+
+Each figure is the slack that a path needs for a fix through that spare,
+the worst over the cell's arcs, rise and fall. A path with 0.522 ns of slack
+at the slow corner can take any spare of a near cluster, and one with
+3.152 ns any spare of the remote one; a remote fix on a path with less slack
+takes the cluster's sg13g2_buf_4 to drive the long wire (1.195 ns). Left out
+of the figures: crosstalk, vias, a route longer than the Manhattan distance,
+the wire that the fix takes away, the wire's resistive shielding (which
+makes the figures pessimistic), and hold at the fast corner, which a fix
+checks on its own paths.
+
+The functional change
+~~~~~~~~~~~~~~~~~~~~~
+
+==============  ===================  ======================  ======================================
+register        field                release 1.0             release 1.1 (colorado_fei_metal)
+==============  ===================  ======================  ======================================
+CONTROL (0x00)  bit 0 ENABLE reset   1: frames are taken     0: no frame is taken until ENABLE is
+                                     from reset on           written, so SEED and CHECK_FORCE can be
+                                                             set first
+CONFIG (0x08)   bits 15:8 REVISION   read 0                  read 1
+==============  ===================  ======================  ======================================
+
+The RTL, the interface, this specification's register text, the model, the
+bench and the four-state run's expectations change by a patch in eco/, which
+make applies to a copy; the files of releases 1.0 stay as they are.
+
+In the kit-update netlist ENABLE is held inverted: its flop
+(u_regs.enable, an sg13g2_sdfrbpq_1 that resets to 0) stores NOT ENABLE, an
+sg13g2_a21oi_1 gives its next state, and inverters give ENABLE to its loads.
+The CONFIG read reaches bit 8 of the core's read data through an
+sg13g2_nand4_1 of the other registers' bit 8, which an sg13g2_a22oi_1 selects
+with the read strobe; the decode of address 0x08 already exists as one net,
+which bits 1:0 (ENGINES) use. The fix therefore takes three spare cells and
+no flop, each the nearest spare of its type to the cells that it joins
+(metal_change.tcl picks them by distance):
+
+1. ENABLE: the flop's Q goes to a new net, which drives a spare sg13g2_inv_2
+   whose output takes the old Q net, so every load of NOT ENABLE is unchanged;
+   the next-state net goes through a second spare sg13g2_inv_2 to the flop's
+   D. The flop then stores ENABLE, and its reset gives ENABLE = 0. The next
+   flop of the scan chain takes its scan input from the new Q net, so the
+   chain's polarity and order stay as they are.
+2. REVISION: a spare sg13g2_or2_2 adds the address-0x08 decode to bit 8's
+   read value before the read-strobe select, so CONFIG reads
+   ENGINES | 1 << 8 and every other register's bit 8 is unchanged.
+3. The used spares' inputs leave their tie nets.
+
+No cell is added, removed, moved or resized, fill included; the changed nets
+are routed again on Metal1 to Metal5. Each edit, its net names and the slack
+of each path that it touches are recorded in the metal-only ECO's run record.
+The patched RTL is synthesized as the reference, and the metal netlist is
+proved equal to it by the project's equivalence check and the sign-off
+command's.

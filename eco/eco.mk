@@ -30,6 +30,20 @@ $(KIT_UPDATE_DIR)/trace.txt: scripts/kit_update.py scripts/kit_rc.py FORCE
 # on an SRAM data input behind slews of over 1 ns (-0.088 against +0.117 ns), so the
 # setup repair keeps 0.25 ns in hand.
 export KIT_ECO_SETUP_MARGIN := 0.25
+# Spare clusters: a grid over the standard-cell area, the middle of each SRAM pair's pin
+# channel (name, lower and upper SRAM), and the centre of the register port and of the
+# control unit, whose flops may take cfg_clk too
+export SPARE_PITCH := 260
+export SPARE_CHANNEL_PAIRS := rx01 u_slots.u_rx1.u_macro u_slots.u_rx0.u_macro \
+                              rx23 u_slots.u_rx3.u_macro u_slots.u_rx2.u_macro \
+                              rx45 u_slots.u_rx5.u_macro u_slots.u_rx4.u_macro \
+                              tx01 u_slots.u_tx1.u_macro u_slots.u_tx0.u_macro \
+                              tx23 u_slots.u_tx3.u_macro u_slots.u_tx2.u_macro \
+                              rec u_records.u_sram1.u_macro u_records.u_sram0.u_macro
+export SPARE_UNITS := regs u_regs.* control u_control.*
+export SPARE_CFG_CLUSTERS := regs
+SPARE_SETTINGS := SPARE_PITCH SPARE_CHANNEL_PAIRS SPARE_UNITS SPARE_CFG_CLUSTERS MACRO_PLACE_HALO
+
 ECO_COMMON := flow/common.tcl flow/corners.tcl $(SDC) tools/tools.mk tools/pnr_hooks.tcl \
               $(KIT_UPDATE_DIR)/trace.txt $(KIT_UPDATE_DIR)/dont_use.txt $(KIT_UPDATE_DIR)/replacements.txt
 ECO_ENV := FLOW_OUT=$(ECO_DIR) KIT_RC_DIR=$(KIT_UPDATE_DIR)
@@ -41,9 +55,9 @@ $(ECO_DIR)/frozen.odb: $(ECO_SOURCE)/eco.odb FORCE
 
 kit-eco-route: $(ECO_DIR)/eco.odb
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/frozen.odb $(KIT_UPDATE_DIR)/trace.txt FORCE
-	@$(ECO_ENV) $(STAGE) $(ECO_DIR)/kit_eco "$< eco/kit_update.tcl eco/banned_cells.tcl $(ECO_COMMON)" \
+	@$(ECO_ENV) $(STAGE) $(ECO_DIR)/kit_eco "$< eco/kit_update.tcl eco/banned_cells.tcl eco/spares.tcl $(ECO_COMMON)" \
 	 "$(ROUTE_KIT_SETTINGS) KIT_RC_DIR KIT_ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN \
-	 DETAIL_ROUTE_ITERATIONS THREADS" \
+	 DETAIL_ROUTE_ITERATIONS THREADS $(SPARE_SETTINGS)" \
 	 $(RUN_PNR) eco/kit_update.tcl
 
 kit-eco-finish: $(ECO_DIR)/final.odb
@@ -95,3 +109,55 @@ eco-equivalence: $(ECO_DIR)/final.odb
 # The whole sign-off of the ECO database, after the frozen one's (make signoff)
 eco-signoff: kit-eco test-banned eco-equivalence
 	$(subst colorado_fei.toml,colorado_fei_eco.toml,$(SIGNOFF)) --out $(BUILD)/signoff/eco_full
+
+# Spare cells of the kit-update database: counts, reach and the nets that a spare flop
+# may take
+.PHONY: spare-report
+spare-report: $(ECO_DIR)/final.odb
+	@$(ECO_ENV) SPARE_REPORT=$(ECO_DIR)/reports/spares.rpt SPARE_NETS=$(ECO_DIR)/reports/spare_nets.txt \
+	 $(RUN_PNR) scripts/spare_report.tcl > $(ECO_DIR)/spare_report.log 2>&1 || { tail -n 20 $(ECO_DIR)/spare_report.log; exit 1; }
+	@cat $(ECO_DIR)/reports/spares.rpt
+
+# Floorplan and scan check of the kit-update database, on the chain order traced from
+# its DEF. The spare flops are listed, not failed, while their ties keep them off the
+# chains.
+ECO_FINAL ?= $(ECO_DIR)/final
+
+.PHONY: eco-check-final test-check-spares eco-four-state
+eco-check-final: $(ECO_FINAL).odb
+	@$(MAKE) --no-print-directory scan-order SCAN_LAYOUT=$(ECO_FINAL)
+	CHECK_STAGE=final CHECK_DEF=$(ECO_FINAL).def CHECK_ORDER=$(ECO_FINAL).order \
+	    $(CHECK) scripts/check_floorplan.tcl
+
+# The check must fail on a copy with a plain flop on a clk leaf net and a spare flop on
+# a cfg_clk one
+test-check-spares: $(ECO_FINAL).odb
+	@if CHECK_STAGE=final CHECK_DEF=$(ECO_FINAL).def CHECK_EDIT=tests/cases/check_floorplan_bad_spares.tcl \
+	    $(CHECK) scripts/check_floorplan.tcl > $(ECO_FINAL)_bad_spares.log 2>&1; then \
+	    echo "floorplan check passed a plain flop and a clocked spare flop"; exit 1; \
+	fi
+	@grep '^FAIL' $(ECO_FINAL)_bad_spares.log || { tail -n 20 $(ECO_FINAL)_bad_spares.log; exit 1; }
+	@grep -q '^FAIL  1 flops without scan .*u_control.retry_pending' $(ECO_FINAL)_bad_spares.log || \
+	    { echo "the plain flop did not fail as a flop without scan"; exit 1; }
+	@grep -q '^FAIL  1 scan flops on no chain spare_regs_sdfrbp_0$$' $(ECO_FINAL)_bad_spares.log || \
+	    { echo "the clocked spare flop did not fail as a flop on no chain"; exit 1; }
+
+# Four-state reset run of the kit-update netlist, every spare output included
+eco-four-state: $(ECO_FINAL).odb
+	bash tools/four_state_netlist.sh $(ECO_FINAL).v
+
+# The spare part of the four-state run must fail on a copy of the netlist whose spare flop
+# spare_0_2_sdfrbp_0 has its reset tied inactive, so that its output keeps its power-up value
+.PHONY: test-eco-four-state
+test-eco-four-state: $(ECO_FINAL).odb
+	@mkdir -p $(BUILD)/tb/four_state_bad_spare
+	@sed 's/spare_0_2_sdfrbp_0 (.RESET_B(spare_0_2_tielo_[0-9]*_net)/spare_0_2_sdfrbp_0 (.RESET_B(spare_0_2_tiehi_1_net)/' \
+	    $(ECO_FINAL).v > $(BUILD)/tb/four_state_bad_spare/final.v
+	@grep -q 'spare_0_2_sdfrbp_0 (.RESET_B(spare_0_2_tiehi_1_net)' $(BUILD)/tb/four_state_bad_spare/final.v || \
+	    { echo "the spare flop's reset was not found to spoil"; exit 1; }
+	@if FOUR_STATE_DIR=$(BUILD)/tb/four_state_bad_spare bash tools/four_state_netlist.sh \
+	    $(BUILD)/tb/four_state_bad_spare/final.v > $(BUILD)/tb/four_state_bad_spare/run.log 2>&1; then \
+	    echo "four-state run passed a spare flop out of reset"; exit 1; \
+	fi
+	@grep 'spare output spare_0_2_sdfrbp_0' $(BUILD)/tb/four_state_bad_spare/run.log || \
+	    { tail -n 20 $(BUILD)/tb/four_state_bad_spare/run.log; exit 1; }

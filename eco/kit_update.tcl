@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source eco/banned_cells.tcl
+source eco/spares.tcl
 load_corners frozen 1
 
 set reports $out_dir/reports
@@ -25,6 +26,21 @@ set banned_before [banned_count $banned]
 global_route -start_incremental
 set swapped [replace_banned $::env(KIT_RC_DIR)/replacements.txt]
 legalize_changed $frozen
+
+# Spare clusters
+# They go into free sites before the repair, fixed and untouchable, so that neither the
+# repair nor the fill takes their sites or changes their ties.
+set clusters [place_spares]
+set spares [concat {*}[lmap cluster $clusters {lindex $cluster 3}]]
+foreach inst $spares {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            $net setDoNotTouch 1
+        }
+    }
+}
+puts "kit_eco: [llength $spares] spare cells in [llength $clusters] clusters"
 connect_supplies
 set rerouted [unroute_changed [changed_cells $frozen]]
 global_route -end_incremental
@@ -57,6 +73,7 @@ foreach inst $fixed {
 }
 unset_dont_touch $tree
 extract_corners kit_eco_repaired
+record_spare_nets $clusters $reports/spare_nets.txt
 
 # Result
 set violations [detailed_route_num_drvs]
@@ -71,8 +88,11 @@ set added 0
 set resized 0
 set moved 0
 set now [cell_places]
+set spare_count 0
 dict for {name place} $now {
-    if {![dict exists $frozen $name]} {
+    if {[string match spare_* $name]} {
+        incr spare_count
+    } elseif {![dict exists $frozen $name]} {
         incr added
     } elseif {[lindex [dict get $frozen $name] 0] ne [lindex $place 0]} {
         incr resized
@@ -91,7 +111,8 @@ set report [open $reports/kit_eco_summary.rpt w]
 puts $report "banned instances before $banned_before"
 puts $report "banned instances after [banned_count $banned]"
 puts $report "instances swapped [llength $swapped]"
-puts $report "cells added $added"
+puts $report "spare cells added $spare_count in [llength $clusters] clusters"
+puts $report "other cells added $added"
 puts $report "cells removed $removed"
 puts $report "cells of another size $resized"
 puts $report "cells moved only $moved"

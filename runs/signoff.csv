@@ -19,17 +19,17 @@ colorado_fei,wire_length_um,5.93939e+06
 colorado_fei_eco,bench_engines,2
 colorado_fei_eco,bench_flagged_interval,272
 colorado_fei_eco,bench_miscorrect_interval,465.5
-colorado_fei_eco,cell_area_um2,2.64471e+06
+colorado_fei_eco,cell_area_um2,2.66052e+06
 colorado_fei_eco,core_area_um2,4.88581e+06
 colorado_fei_eco,die_area_um2,4.98325e+06
 colorado_fei_eco,excepted_endpoints,3742
 colorado_fei_eco,exceptions,14
-colorado_fei_eco,hold_slack_ns,0.075311
+colorado_fei_eco,hold_slack_ns,0.076543
 colorado_fei_eco,max_delays_ns,6.25
 colorado_fei_eco,miscorrect_engine_cycles,931
 colorado_fei_eco,period_ns,6.25
-colorado_fei_eco,power_mw,203.278
-colorado_fei_eco,setup_slack_ns,0.208993
+colorado_fei_eco,power_mw,203.31
+colorado_fei_eco,setup_slack_ns,0.203978
 colorado_fei_eco,synth_cells,98397
 colorado_fei_eco,timed_endpoints,111891
-colorado_fei_eco,wire_length_um,6.16582e+06
+colorado_fei_eco,wire_length_um,6.18161e+06

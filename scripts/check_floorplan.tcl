@@ -4,7 +4,7 @@
 # utilization), placed the placed DEF and final the final DEF (outline and scan chains).
 # CHECK_ORDER may name the stitched chain order, whose lengths the chains must keep.
 # CHECK_EDIT may name a script that spoils the design before the checks, for the test
-# cases.
+# cases. CHECK_UNCHAINED may name flops that are allowed to stay out of the chains.
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -84,16 +84,17 @@ foreach pair $::env(SCAN_FLOP_MAP) {
     lappend scan_masters $scan
 }
 set flops {}
-set plain_flops 0
+set plain_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master in $scan_masters} {
         dict set flops [$inst getName] 0
     } elseif {[string match sg13g2_df* $master] || [string match sg13g2_edf* $master]} {
-        incr plain_flops
+        lappend plain_flops [$inst getName]
     }
 }
-verdict [expr {$plain_flops == 0}] "$plain_flops flops without scan"
+verdict [expr {[llength $plain_flops] == 0}] \
+    "[llength $plain_flops] flops without scan[expr {[llength $plain_flops] ? " [lrange $plain_flops 0 4]" : ""}]"
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -262,8 +263,45 @@ for {set chain 0} {$chain < [llength $expected]} {incr chain} {
     }
     verdict $ok [format "chain %2d: %5d flops on %s %s" $chain $length [dict keys $clocks] $problem]
 }
-set loose [llength [lmap {name used} $flops {expr {$used ? [continue] : $name}}]]
-verdict [expr {$loose == 0}] "$loose scan flops on no chain"
+# Spare flops
+# A spare cluster's flop (spare_NAME_sdfrbp_N) stays out of the chains while its clock
+# pin is tied and its reset is tied low. Once a fix clocks it, it must be on a chain or
+# named in CHECK_UNCHAINED like any other flop.
+proc tied {iterm cells} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [driver_of $net]
+    expr {$driver ne "" && [string match $cells [[[$driver getInst] getMaster] getName]]}
+}
+
+set allowed [expr {[info exists ::env(CHECK_UNCHAINED)] ? $::env(CHECK_UNCHAINED) : ""}]
+set spares {}
+set unchained {}
+set loose {}
+dict for {name used} $flops {
+    if {$used} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {[regexp {^spare_.+_sdfrbp_[0-9]+$} $name] && [tied [$inst findITerm CLK] sg13g2_tie*] \
+        && [tied [$inst findITerm RESET_B] sg13g2_tielo]} {
+        lappend spares $name
+    } elseif {$name in $allowed} {
+        lappend unchained $name
+    } else {
+        lappend loose $name
+    }
+}
+if {[llength $spares]} {
+    puts "SPARE [llength $spares] spare flops tied off and held in reset, on no chain: [lsort -dictionary $spares]"
+}
+if {[llength $unchained]} {
+    puts "INFO  [llength $unchained] flops on no chain by CHECK_UNCHAINED: [lsort -dictionary $unchained]"
+}
+verdict [expr {[llength $loose] == 0}] \
+    "[llength $loose] scan flops on no chain[expr {[llength $loose] ? " [lrange $loose 0 4]" : ""}]"
 
 if {$::env(CHECK_STAGE) eq "final"} {
     finish

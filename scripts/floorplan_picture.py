@@ -1,6 +1,6 @@
 # Floorplan picture: SRAMs by role and standard cells coloured by unit.
 # Run with: klayout -zz -r scripts/floorplan_picture.py -rd in_def=FILE.def -rd out_png=FILE.png
-#           [-rd lefs="CELLS.lef SRAM.lef ..."] [-rd width=900]
+#           [-rd lefs="CELLS.lef SRAM.lef ..."] [-rd width=900] [-rd spares=1]
 
 import collections
 import os
@@ -11,6 +11,7 @@ import pya
 
 lef_files = (globals().get("lefs") or os.environ["SC_LEF"] + " " + os.environ["MACRO_LEFS"]).split()
 image_width = int(globals().get("width") or 900)
+spares_required = (globals().get("spares") or "0") not in ("0", "")
 
 # Units, in legend order, with the instance prefixes whose registers name them
 UNITS = [
@@ -33,6 +34,8 @@ UNTRACED = ("no named neighbour", "#9a9a9a")
 BLOCKAGE_COLOUR = "#e4e4e4"
 SRAM_FILL = "#f7f7f7"
 INK = "#202020"
+SPARE_FILL = "#ff00ff"
+SPARE_FRAME = "#000000"
 
 SRAM_ROLES = [
     (re.compile(r"u_slots\.u_rx(\d+)\.u_macro$"), "rx"),
@@ -40,9 +43,20 @@ SRAM_ROLES = [
     (re.compile(r"u_records\.u_sram(\d+)\.u_macro$"), "rec"),
 ]
 
+# Spare cells as the ECO names them, spare_CLUSTER_TYPE_INDEX
+SPARE_NAME = re.compile(r"^spare_(.+)_([a-z0-9]+)_(\d+)$")
+SPARE_MINIMUM_UM = 36.0
+
 PASSES = 8
 TILE_UM = 7.56
 TILE_FILL = 0.05
+
+
+# KLayout ends with status 0 when sys.exit is given a message, so the message is
+# printed first and the status given as a number.
+def fail(message):
+    print(f"floorplan_picture: {message}", file=sys.stderr, flush=True)
+    sys.exit(1)
 
 
 def unit_of(name):
@@ -129,18 +143,21 @@ with open(in_def) as handle:
                         net.append(instance.replace("\\", ""))
 
 if die is None:
-    sys.exit(f"floorplan_picture: no DIEAREA in {in_def}")
+    fail(f"no DIEAREA in {in_def}")
 
 sizes = read_lef_sizes(lef_files)
 missing = {master for _, master, _, _, _ in components if master not in sizes}
 if missing:
-    sys.exit("floorplan_picture: no LEF size for " + " ".join(sorted(missing)))
+    fail("no LEF size for " + " ".join(sorted(missing)))
 
 # Named cells and their nets
+# Spare cells belong to no unit and tie only to each other, so they are kept out of
+# the units' tiles and drawn as clusters on top.
 index_of = {}
 cells = []
 srams = []
 sram_names = set()
+clusters = collections.defaultdict(list)
 for name, master, x, y, orientation in components:
     if master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
         continue
@@ -148,6 +165,10 @@ for name, master, x, y, orientation in components:
     if orientation in ("E", "W", "FE", "FW"):
         width_um, height_um = height_um, width_um
     box = (x, y, x + width_um, y + height_um)
+    spare = SPARE_NAME.match(name)
+    if spare:
+        clusters[spare.group(1)].append(box)
+        continue
     index_of[name] = len(cells)
     cells.append(name)
     for pattern, role in SRAM_ROLES:
@@ -155,6 +176,12 @@ for name, master, x, y, orientation in components:
         if found:
             srams.append((role + found.group(1), box, orientation))
             sram_names.add(name)
+
+if spares_required and not clusters:
+    fail(f"no spare cells in {in_def}")
+spare_cells = sum(len(boxes) for boxes in clusters.values())
+if clusters:
+    print(f"{len(clusters)} spare clusters, {spare_cells} spare cells")
 
 labels = [unit_of(name) for name in cells]
 named = sum(label is not None for label in labels)
@@ -238,7 +265,7 @@ def colour(text):
 
 # Layers from the bottom of the picture up
 styles = (["blockage"] + [f"unit{index}" for index in range(len(UNITS) + 1)] +
-          ["sram", "sram_pins", "sram_labels", "die", "pins", "labels"])
+          ["sram", "sram_pins", "sram_labels", "die", "pins", "labels", "spare"])
 layer_of = {}
 for number, style in enumerate(styles):
     layer_of[style] = layout.layer(number + 1, 0)
@@ -253,6 +280,9 @@ for number, style in enumerate(styles):
         fill = frame = UNITS[unit][2] if unit < len(UNITS) else UNTRACED[1]
     elif style == "sram":
         fill, frame = SRAM_FILL, INK
+        properties.width = 2
+    elif style == "spare":
+        fill, frame = SPARE_FILL, SPARE_FRAME
         properties.width = 2
     elif style == "die":
         fill, frame = "#ffffff", INK
@@ -312,6 +342,19 @@ for role, (x1, y1, x2, y2), orientation in srams:
         top.shapes(layer_of["sram_pins"]).insert(pya.DBox(x1, y2 - pin_bar, x2, y2))
     text(role, (x1 + x2) / 2, (y1 + y2) / 2, label_height, "sram_labels", centred=True)
 
+# Spare clusters, each as a box around its cells, grown to a size that the picture shows,
+# and those off the grid named beside it
+for cluster, boxes in clusters.items():
+    x1 = min(box[0] for box in boxes)
+    y1 = min(box[1] for box in boxes)
+    x2 = max(box[2] for box in boxes)
+    y2 = max(box[3] for box in boxes)
+    grow_x = max(0.0, SPARE_MINIMUM_UM - (x2 - x1)) / 2
+    grow_y = max(0.0, SPARE_MINIMUM_UM - (y2 - y1)) / 2
+    top.shapes(layer_of["spare"]).insert(pya.DBox(x1 - grow_x, y1 - grow_y, x2 + grow_x, y2 + grow_y))
+    if not cluster[0].isdigit():
+        text(cluster, x2 + grow_x + 8.0, (y1 + y2) / 2 - 12.0, 28.0, "sram_labels")
+
 # Signal pins as ticks outside the die edge
 tick = 25.0
 for x1, y1, x2, y2 in pins:
@@ -331,6 +374,8 @@ entries = [(f"unit{index}", title) for index, (title, _, _) in enumerate(UNITS) 
 if unit_cells[len(UNITS)]:
     entries.append((f"unit{len(UNITS)}", UNTRACED[0]))
 entries.append(("blockage", "placement blockage"))
+if clusters:
+    entries.append(("spare", "spare cluster"))
 columns = 4
 rows = (len(entries) + columns - 1) // columns
 swatch = 40.0
@@ -350,6 +395,10 @@ text(f"{design}: die {die_x2 - die_x1:.2f} x {die_y2 - die_y1:.2f} um. Each {TIL
      f"the unit with most cell area in it.", die_x1, caption_y, 28.0)
 caption_y -= 46.0
 text("SRAM pins on the dark edge, signal pins as ticks outside the die edge.", die_x1, caption_y, 28.0)
+if clusters:
+    caption_y -= 46.0
+    text(f"{len(clusters)} spare clusters of {spare_cells} cells, each box at least {SPARE_MINIMUM_UM:.0f} um "
+         f"wide so that it shows.", die_x1, caption_y, 28.0)
 
 margin = 40.0
 picture = pya.DBox(die_x1 - margin, caption_y - margin, die_x2 + margin, die_y2 + tick + margin)

@@ -33,11 +33,13 @@ rcx = "$kit_update/fast.rules"
 # size cells, so cells move and the netlist and base layers change. Logic, the clock
 # tree's cells and sinks, ports, pins and outline stay as they were. The frozen netlist
 # holds no four-input mux; a mux swapped for a tree of two-input muxes would show as a
-# logic change at its output and need an entry under except.
+# logic change at its output and need an entry under except. The spare clusters are
+# added cells outside the logic.
 [frozen]
 start = "$frozen/final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the kit update is taken by swapping banned cells for allowed ones of the same function and repairing timing on the routed database; placement, base layers and the netlist are left out because resized cells are legalized into free sites nearby and the repairs add cells"
+except = ["spare_*"]
+reason = "the kit update is taken by swapping banned cells for allowed ones of the same function and repairing timing on the routed database; placement, base layers and the netlist are left out because resized cells are legalized into free sites nearby and the repairs add cells; the spare clusters (spare_*) are new cells with every input tied and every output open, which hold no logic of the design and join no clock tree until a metal fix connects them"
 
 # The extra rules of the kit's deck run on one core and take hours at this size; the
 # main rules run on every layout, and the extra ones are left to the release run.
