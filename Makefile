@@ -143,7 +143,10 @@ SIGNOFF := signoff run signoff/colorado_fei.toml -j 8
 CHECK_STEPS := model-test unit-test function-check four-state report check-floorplan \
                test-check-floorplan early-check cts global_route detail_route eco finish final-timing \
                gds check-final test-check-final power-sources layout-check equivalence test-equivalence scan-shift \
-               test-scan-shift kit-eco test-banned eco-equivalence
+               test-scan-shift kit-eco test-banned eco-equivalence spare-report eco-check-final \
+               test-check-spares eco-four-state test-eco-four-state metal-model-test metal-unit-test metal-four-state \
+               metal-function-check metal-route metal-gds metal-check-banned metal-equivalence metal-scan \
+               metal-four-state-netlist
 
 # make stops at the first step that fails, so reaching the end means every step passed.
 check: $(CHECK_STEPS)
@@ -205,12 +208,14 @@ layout-check: $(BUILD)/route/final.gds
 # (floorplan and scan targets, utilization and aspect, feed points, four-state reset
 # run, scan shift through every chain, equivalence of the final netlist), the command
 # itself in both modes at every corner, and then the same for the kit-update ECO
-# database (eco/eco.mk). Run one at a time: each command run takes about an hour.
+# database (eco/eco.mk), and then for the metal-only change on it (eco/metal.mk). Run one
+# at a time: each command run takes about an hour.
 .PHONY: signoff
 signoff: finish final-timing gds picture check-floorplan check-final power-sources four-state scan-shift \
          equivalence
 	$(SIGNOFF) -D layout=$(BUILD)/route --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory eco-signoff SIGNOFF="$(SIGNOFF)"
+	$(MAKE) --no-print-directory metal-signoff SIGNOFF="$(SIGNOFF)"
 
 # A script of one's own with the flow's settings, to look into a stage:
 #   make run-tcl SCRIPT=file.tcl [STAGE_DIR=build/route]
@@ -220,3 +225,5 @@ run-tcl:
 include flow/views.mk
 include flow/picture.mk
 include eco/eco.mk
+include eco/metal_source.mk
+include eco/metal.mk

@@ -1,0 +1,72 @@
+# Metal-only change on the kit-update database (colorado_fei_metal). Included after
+# eco/eco.mk and eco/metal_source.mk, whose paths it uses.
+
+METAL_DIR := $(BUILD)/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_ENV := FLOW_OUT=$(METAL_DIR) KIT_RC_DIR=$(KIT_UPDATE_DIR)
+
+# Nets of the kit-update netlist that the change joins: bit 8 of the read value ahead of
+# its select, and the decode of address 0x08 (the run record shows how they were found)
+export METAL_READ_VALUE_NET := _002340_
+export METAL_CONFIG_DECODE_NET := _002315_
+
+.PHONY: metal metal-synth metal-route metal-gds metal-check-banned metal-equivalence metal-scan \
+        metal-signoff
+
+metal: metal-gds metal-check-banned
+
+# The patched RTL, synthesized as the reference of the change
+metal-synth: metal-source
+	@mkdir -p $(METAL_SYNTH_DIR)
+	@SYNTH_OUT=$(METAL_SYNTH_DIR) SYNTH_TOP=$(DESIGN_NAME) SYNTH_PARAMETERS="$(DESIGN_PARAMETERS)" \
+	 SYNTH_SOURCES="$$(echo $(METAL_SRC)/rtl/*.sv)" SYNTH_SDC=$(SDC_FUNC) SYNTH_KEEP_MODULES= \
+	 $(STAGE) $(METAL_SYNTH_DIR)/synth "$$(echo $(METAL_SRC)/rtl/*.sv) $(SDC) tools/synth.tcl tools/tools.mk" \
+	 "$(SYNTH_SETTINGS)" $(RUN_SYNTH)
+
+# The kit-update database, fill included, as the change's start
+$(METAL_DIR)/start.odb: $(ECO_DIR)/final.odb FORCE
+	@mkdir -p $(METAL_DIR)
+	@[ -f $@ ] || rm -f $(METAL_DIR)/start.hash
+	@$(STAGE) $(METAL_DIR)/start "$<" "" cp $< $@
+
+metal-route: $(METAL_DIR)/final.odb
+$(METAL_DIR)/final.odb: $(METAL_DIR)/start.odb $(KIT_UPDATE_DIR)/trace.txt FORCE
+	@$(METAL_ENV) $(STAGE) $(METAL_DIR)/metal "$< eco/metal_change.tcl eco/banned_cells.tcl $(ECO_COMMON)" \
+	 "$(ROUTE_KIT_SETTINGS) KIT_RC_DIR METAL_READ_VALUE_NET METAL_CONFIG_DECODE_NET FILL_CELLS \
+	 DETAIL_ROUTE_ITERATIONS THREADS" \
+	 $(RUN_PNR) eco/metal_change.tcl
+
+metal-gds: $(METAL_DIR)/final.gds
+$(METAL_DIR)/final.gds: $(METAL_DIR)/final.odb FORCE
+	@$(STAGE) $(METAL_DIR)/gds "$(METAL_DIR)/final.def scripts/gds_merge.py" \
+	 "DESIGN_NAME TECH_LEF SC_LEF MACRO_LEFS CELL_GDS MACRO_GDS LAYER_MAP" \
+	 $(KLAYOUT) -r scripts/gds_merge.py -rd in_def=$(METAL_DIR)/final.def -rd out_gds=$@
+
+metal-check-banned: $(METAL_DIR)/final.odb $(KIT_UPDATE_DIR)/trace.txt
+	python3 scripts/check_banned.py $(KIT_UPDATE_DIR)/dont_use.txt $(METAL_DIR)/final.v
+
+# Equivalence of the changed netlist with the patched RTL
+metal-equivalence: $(METAL_DIR)/final.odb metal-synth
+	@EQUIV_SOURCES="$$(echo $(METAL_SRC)/rtl/*.sv)" EQUIV_HINTS=$(METAL_SYNTH_DIR)/stages EQUIV_RUN=metal \
+	 $(RUN_EQUIV) $(METAL_DIR)/final.odb
+
+# The chains keep their order through the change, and shift through every flop
+metal-scan: $(METAL_DIR)/final.odb
+	@$(MAKE) --no-print-directory scan-order SCAN_LAYOUT=$(METAL_DIR)/final
+	@$(MAKE) --no-print-directory scan-order SCAN_LAYOUT=$(ECO_DIR)/final
+	@cmp $(ECO_DIR)/final.order $(METAL_DIR)/final.order || \
+	    { echo "the metal change altered the scan chains"; exit 1; }
+	@$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(METAL_DIR)/final SCAN_DIR=$(METAL_DIR)/scan
+
+# The whole sign-off of the metal-only database, after the kit-update one's
+metal-signoff: metal metal-equivalence metal-scan
+	$(subst colorado_fei.toml,colorado_fei_metal.toml,$(SIGNOFF)) --out $(BUILD)/signoff/metal_full
+
+# Four-state reset run of the metal netlist: the spares that the change took are logic now,
+# every other spare output must be known, and in_ready must stay low, since ENABLE resets to 0
+.PHONY: metal-four-state-netlist
+metal-four-state-netlist: $(METAL_DIR)/final.odb
+	@bash tools/four_state_netlist.sh $(METAL_DIR)/final.v 2>&1 | tee $(METAL_DIR)/four_state_netlist.log
+	@grep -q '^four-state netlist check passed: in_ready 0 ' $(METAL_DIR)/four_state_netlist.log || \
+	    { echo "in_ready is not low after reset in the metal netlist"; exit 1; }
