@@ -161,3 +161,136 @@ Second review
        four cfg_clk periods.
      - The register port's unit bench (short rst_n right after an acknowledged
        write) and run core_reset.
+
+Release 1.1
+-----------
+
+Release 1.1 puts spare cells into the kit-update database and makes a
+functional change in metal alone (specification, "Release 1.1: spare cells
+and a metal-only change"). The plan of the release was reviewed for R10 to
+R13. The specification's own plan for the release was then read once by an
+engineer who had no part in it, who worked its cases against the kit-update
+database; V1 to V8 are what that reading found. The runs named here are
+recorded in runs/spares_1.rst (the kit-update database with its spares) and
+runs/metal_1.rst (the metal-only change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R10
+     - A spare flop clocked from the nearest clock-tree leaf can take a gated
+       leaf (an engine's ring or pivot gate), a full leaf (8 sinks, so 9 after
+       the fix), an SRAM tap that arrives early, or clk where the register
+       port needs cfg_clk.
+     - medium
+     - A spare flop takes only an ungated register leaf of its own clock with
+       a free load whose arrival lies in the registers' spread, and a reset
+       leaf with a free load. The nearest such nets are recorded beside each
+       cluster as it is placed; the register port's cluster records both
+       clocks.
+     - The spare report lists each cluster's recorded nets with sink counts
+       (7 at most) and arrivals (runs/spares_1.rst). Not shown: a fix that
+       uses a spare flop passing electrical, clocks and equivalence, since
+       the release 1.1 change needs no flop; that part stays open.
+   * - R11
+     - A fix goes out to a cluster and back; at the updated kit's
+       capacitance it can add more than the +0.209 ns of slack that the
+       kit-update database has, and a capture flop mid-way along an SRAM
+       pair's pin channel is far from any grid cluster.
+     - medium
+     - The specification derives the slack that a fix needs through a near
+       (60 um, 0.522 ns at worst) and a remote cluster (532 um, 3.152 ns at
+       worst, 1.195 ns through the buffer) from the slow Liberty and the
+       updated layer rules; one cluster stands in the middle of each of the
+       six pin channels.
+     - doc/spare_delay.txt (scripts/spare_delay.py); the spare report's
+       largest distance, 532 um from a logic cell to a cluster; the
+       metal-only change's paths before and after (runs/metal_1.rst).
+   * - R12
+     - Two cells of one type in a cluster get one name, which the database
+       refuses; the off-grid clusters have no grid position; the cluster
+       count was wrong.
+     - low
+     - Names carry an index (spare_ROW_COL_TYPE_N and spare_NAME_TYPE_N).
+       The cluster is 21 cells (see V7).
+     - The spare report's count by type: 1,260 cells in 60 clusters, against
+       the specification's table.
+   * - R13
+     - With its clock tied low and its reset inactive, a spare flop keeps its
+       power-up value, so a netlist run shows every spare output unknown.
+     - low
+     - The spare flop's RESET_B is tied low: it is held in reset with Q at 0
+       until a fix connects it.
+     - make eco-four-state on the kit-update netlist: 1,200 spare outputs
+       checked, none unknown after reset; the same run fails with the reset
+       left out (+no_reset).
+   * - V1
+     - A spare flop with its clock tied low might be read by the sign-off
+       command as an unclocked register and fail its constrained check.
+     - low
+     - None needed: the command passes it.
+     - The kit-update sign-off with spares: constrained passes with 60 tied
+       spare flops.
+   * - V2
+     - The recorded clock and reset nets are often far from their cluster
+       (clock nets more than 300 um away for 29 of 61, 911 um at most; reset
+       nets up to 1,895 um), and the arrival condition excludes no leaf,
+       since every register leaf arrives within the registers' spread.
+     - medium
+     - Listed as a weakness in the specification: a fix that takes a far
+       spare flop routes that far or splits a nearer leaf. The arrival
+       condition stays as a guard.
+     - The spare report (runs/spares_1.rst). Not fixed.
+   * - V3
+     - The delay of a fix must include the driver's extra delay and the slew
+       that reaches the next stage, not only the spare's own delay.
+     - medium
+     - scripts/spare_delay.py includes the driving cell's growth (an
+       sg13g2_nand2_2) and the next stage's growth at the arriving slew.
+     - doc/spare_delay.txt columns driver and next; the paths that the
+       metal-only change touched had 2.27 ns or more of slack before it.
+   * - V4
+     - A cluster legalized with every other cell held can scatter: its cells
+       end far apart, which lengthens a fix that uses several of them.
+     - low
+     - Listed: the cluster's box (width plus height) is 79 um at the median
+       and 175 um at most (cluster 5_3, 80 x 94 um).
+     - The spare report's cluster spread line (runs/spares_1.rst). Not
+       fixed.
+   * - V5
+     - The plan's fix names clusters regs0 and regs1, which the script does
+       not make, and assumes the register port's cluster is the nearest one.
+     - low
+     - The clusters are named regs and control; the metal-only script takes
+       the nearest spare of each type to the cells that it joins.
+     - runs/metal_1.rst: the three spares taken and their distances.
+   * - V6
+     - The pin-channel middles are under a hard placement blockage, so a
+       cluster put there fails the placement check.
+     - high
+     - The cluster's box is cut out of the blockage once its cells are
+       placed (spare_carve in eco/spares.tcl).
+     - The first kit-update run with spares failed check_placement with 126
+       cells under the blockage; with the cut, placement passes at sign-off.
+   * - V7
+     - A cluster with one tiehi and one tielo drives 23 and 10 tied inputs,
+       over the Liberty's fanout limit of 8.
+     - medium
+     - Five tie cells a cluster (three tielo, two tiehi): 21 cells, 1,260 in
+       all, not the plan's 18 and 1,080.
+     - The kit-update sign-off's electrical check passes with the spares.
+   * - V8
+     - A metal-only change can add a long new net that breaks an antenna rule,
+       and the change cannot add a diode.
+     - medium
+     - The script runs the antenna check on the changed nets and stops on
+       any violation; two sg13g2_antennanp per cluster are there for a fix.
+       A spare-diode repair is not scripted.
+     - The metal-only run: 0 antenna violations; the sign-off antenna check
+       of colorado_fei_metal.

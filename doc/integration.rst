@@ -263,12 +263,63 @@ repair added 127 cells and resized 61 more. Its views must be the ECO's own
 (build/views/eco), whose SPEF and timing models carry the updated
 capacitance.
 
+Spare cells (release 1.1)
+-------------------------
+
+From release 1.1 the kit-update database holds 1,260 spare cells in 60
+clusters (runs/spares_1.rst), for logic fixes in metal once its base masks
+are made. A cluster holds sg13g2_nand2_2 x2, sg13g2_nor2_2 x2, sg13g2_inv_2
+x2, sg13g2_and2_2, sg13g2_or2_2, sg13g2_xor2_1, sg13g2_mux2_1,
+sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_buf_4, one scan flop sg13g2_sdfrbp_1
+and two antenna diodes sg13g2_antennanp, with three sg13g2_tielo and two
+sg13g2_tiehi that hold every input; outputs are open. No spare is a cell that
+the kit update bans. 52 clusters stand on a 260 um grid over the standard-cell
+area (spare_ROW_COL_TYPE_N, row and column from the south-west), one in the
+middle of each of the six SRAM pairs' pin channels (spare_rx01_*,
+spare_rx23_*, spare_rx45_*, spare_tx01_*, spare_tx23_*, spare_rec_*) and one
+beside the register port and the control unit each (spare_regs_*,
+spare_control_*). They are fixed in place. Every logic cell lies within
+532 um (Manhattan) of a cluster and 518 um of a spare flop.
+
+The spare flops are held in reset (RESET_B, CLK, D, SCD and SCE tied low,
+Q at 0) and are on no scan chain, so the chain order and the test patterns
+leave them out. A fix that needs a register takes one, with the clock and
+reset nets recorded for its cluster in the spare report (``make
+spare-report``: a free load on an ungated register leaf of the right clock,
+and on the reset tree); these nets can lie several hundred micrometres away.
+A fix that goes to a cluster and back needs 0.52 ns of slack at the slow
+corner through a near cluster (60 um) and 3.15 ns through the remote one
+(532 um), 1.20 ns through the cluster's buffer (the specification's "Delay of
+a fix").
+
+Metal revision (release 1.1)
+----------------------------
+
+Release 1.1 also makes a functional change in metal alone, on the kit-update
+database with its spares: the third database, colorado_fei_metal
+(runs/metal_1.rst). It changes two register fields:
+
+* CONTROL bit 0 ENABLE resets to 0. After rst_n the block takes no frame,
+  and in_ready stays low, until software writes ENABLE = 1; software sets
+  SEED and CHECK_FORCE first. cfg_rst_n alone leaves ENABLE as it is. A
+  traffic source that waits on in_ready needs no change.
+* CONFIG bits 15:8 REVISION read 1 (0 in releases before 1.1). CONFIG then
+  reads 0x00000102 with two engines. The chip's software reads REVISION to
+  tell the metal revision of the block: 0 means ENABLE is 1 after reset, 1
+  means it must be written.
+
+The change uses three spare cells and no spare flop, and keeps the outline,
+the pins, the base layers, the supply straps and the clock tree of the
+kit-update database, so its figures above hold. Its views are
+build/views/metal.
+
 Views
 -----
 
 ``make views`` writes the views of each routed database into
 build/views/NAME. NAME is frozen for the committed flow's layout (build/route)
-and eco for the kit-update ECO (build/eco), and a database is left out while
+eco for the kit-update ECO (build/eco) and metal for the metal-only change
+on it (build/metal), and a database is left out while
 its folder has no final.odb. ``make check-views`` holds every view to its
 database, and ``make test-views`` shows that check failing on a spoiled copy.
 
@@ -340,3 +391,9 @@ capacitance: SIGNOFF PASS with 30 checks passed in the same fresh clone,
 setup +0.209 ns and hold +0.075 ns, and its release run ended SIGNOFF PASS
 with 31 checks passed.
 runs/kit_eco.rst gives the ECO and its figures.
+
+Release 1.1 signs off the kit-update database with its spares and the
+metal-only database. The kit-update database with spares was judged again
+(runs/spares_1.rst); the whole sign-off of colorado_fei_metal and the
+release runs of both have not been run yet, and release 1.1 is not yet
+marked (README, Status).
