@@ -168,9 +168,9 @@ Release 1.1
 Release 1.1 puts spare cells into the kit-update database and makes a
 functional change in metal alone (specification, "Release 1.1: spare cells
 and a metal-only change"). The plan of the release was reviewed for R10 to
-R13. The specification's own plan for the release was then read once by an
-engineer who had no part in it, who worked its cases against the kit-update
-database; V1 to V8 are what that reading found. The runs named here are
+R13. The specification's own plan for the release then had one independent
+reading, apart from its writing, which worked its cases against the
+kit-update database; V1 to V8 are what that reading found. The runs named here are
 recorded in runs/spares_1.rst (the kit-update database with its spares) and
 runs/metal_1.rst (the metal-only change).
 
