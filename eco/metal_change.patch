@@ -297,7 +297,7 @@ diff -ruN a/tb/colorado_fei_tb.sv b/tb/colorado_fei_tb.sv
 +    real         release_edge;
 +    int          first_input;
 +
-+    // Set by rst_n and by a write of ENABLE = 0, cleared as soon as a write of 1 is raised
++    // Set by rst_n and by a write of ENABLE = 0, cleared once a write of 1 is raised; 0 before any rst_n
 +    logic        enable_off;
  
      // Output frames whose exact contents depend on timing, judged after they are in
@@ -641,7 +641,7 @@ diff -ruN a/tb/colorado_fei_tb.sv b/tb/colorado_fei_tb.sv
          ack_rise_time = 0.0;
 +        accept_edge = 0.0;
 +        release_edge = 0.0;
-+        enable_off = 1'b1;
++        enable_off = 1'b0;
          loose_capture = 1'b0;
          rst_n = 1'b1;
          cfg_rst_n = 1'b1;
