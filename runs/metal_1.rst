@@ -1,5 +1,5 @@
 Metal-only change on the kit-update database
-===========================================
+============================================
 
 Release 1.1's functional change (specification, "Release 1.1: spare cells
 and a metal-only change"): CONTROL bit 0 ENABLE resets to 0, and CONFIG bits
@@ -161,7 +161,53 @@ Project checks on the metal database
 Sign-off
 --------
 
-The whole sign-off of colorado_fei_metal (signoff/colorado_fei_metal.toml,
-with [frozen] starting at colorado_fei_eco's final layout and keeping ports,
-pins, pin order, outline, base_layers and clock_tree) has not been run yet;
-only the function checks above have. It is open.
+The first whole sign-off of colorado_fei_metal (signoff/colorado_fei_metal.toml,
+whose [frozen] table starts at colorado_fei_eco's final layout and keeps
+ports, pins, pin order, outline, base_layers and clock_tree), on this tree's
+build with the files of commit 5326c78::
+
+    signoff run signoff/colorado_fei_metal.toml -j 8 --record --out build/signoff/metal_full
+
+ended, in 46 minutes::
+
+    SIGNOFF FAIL colorado_fei_metal (not signed off): 29 passed; failed: gatesim;
+    not applicable: rebuilt, levels, faults, record
+
+Every gate-level run of the patched bench failed at cycle 0 with "in_ready
+high outside a frame while ENABLE is 0", on the synthesized netlist from
+the seed1, seed3 and ones power-up states and on the final one from seed3
+and ones. The patched bench's new rule for in_ready held from time 0, before
+the first rst_n, where a gate-level design may power up with in_ready at any
+value; the RTL runs start with it low or unknown, which the rule does not
+take as high. The rule now applies from the first rst_n on (commit 013ac55). The
+figures that this run wrote to runs/signoff.csv were not kept, since the run
+did not pass.
+
+Everything else passed. Against the kit-update database with spares
+(runs/spares_1.rst):
+
+===================================  ======================  ======================
+figure                               ECO with spares         metal (failed run)
+===================================  ======================  ======================
+setup, func, slow                    +0.204 ns               +0.204 ns
+setup, shift, slow                   +1.740 ns               +1.740 ns
+hold, fast (worst of both modes)     +0.077 ns               +0.077 ns
+power (workload, typical)            203.31 mW               203.17 mW
+cell area                            2,660,520 um2           2,660,520 um2
+wire length                          6,181,610 um            6,182,120 um
+IR drop, VDD / VSS                   0.139% / 0.117%         0.139% / 0.117%
+synthesized cells                    98,397                  98,354
+===================================  ======================  ======================
+
+The [frozen] check passed on all six kept items with 0 changes each: ports,
+pins, pin order, outline, base_layers and clock_tree. Equivalence of the
+final netlist with the patched RTL's synthesis passed (26,995 registers'
+next states, clocks and resets, 101 outputs, 2,488 macro inputs), and so did
+the bench, mutants (29 of 30, 18 of 20), coverage, DRC main rules, LVS,
+routing, antennas, electrical, clocks, crossings and the goals.
+
+GATESIM_RERUN
+
+Not yet run: the whole sign-off of colorado_fei_metal again with the fixed
+bench, which is what signs the database off, and the fresh-clone and
+``--release`` runs of release 1.1.
