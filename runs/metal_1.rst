@@ -206,7 +206,12 @@ next states, clocks and resets, 101 outputs, 2,488 macro inputs), and so did
 the bench, mutants (29 of 30, 18 of 20), coverage, DRC main rules, LVS,
 routing, antennas, electrical, clocks, crossings and the goals.
 
-GATESIM_RERUN
+With the fixed bench, the command's bench and gate-level checks alone::
+
+    signoff run signoff/colorado_fei_metal.toml -j 12 --only lock,design,bench,gatesim --out build/signoff/metal_gatesim
+
+passed: bench 16 of 16, gatesim 24 of 24 (8 minutes; SIGNOFF PARTIAL, as
+any --only run ends).
 
 Not yet run: the whole sign-off of colorado_fei_metal again with the fixed
 bench, which is what signs the database off, and the fresh-clone and
