@@ -393,7 +393,8 @@ with 31 checks passed.
 runs/kit_eco.rst gives the ECO and its figures.
 
 Release 1.1 signs off the kit-update database with its spares and the
-metal-only database. The kit-update database with spares was judged again
-(runs/spares_1.rst); the whole sign-off of colorado_fei_metal and the
-release runs of both have not been run yet, and release 1.1 is not yet
-marked (README, Status).
+metal-only database. The kit-update database with spares ended SIGNOFF
+PASS colorado_fei_eco (runs/spares_1.rst), and the metal-only database
+SIGNOFF PASS colorado_fei_metal with its [frozen] check keeping base_layers
+(runs/metal_1.rst). The fresh-clone runs and the release runs of both have
+not been run yet, and release 1.1 is not yet marked (README, Status).

@@ -187,7 +187,7 @@ Everything else passed. Against the kit-update database with spares
 (runs/spares_1.rst):
 
 ===================================  ======================  ======================
-figure                               ECO with spares         metal (failed run)
+figure                               ECO with spares         metal
 ===================================  ======================  ======================
 setup, func, slow                    +0.204 ns               +0.204 ns
 setup, shift, slow                   +1.740 ns               +1.740 ns
@@ -213,6 +213,18 @@ With the fixed bench, the command's bench and gate-level checks alone::
 passed: bench 16 of 16, gatesim 24 of 24 (8 minutes; SIGNOFF PARTIAL, as
 any --only run ends).
 
-Not yet run: the whole sign-off of colorado_fei_metal again with the fixed
-bench, which is what signs the database off, and the fresh-clone and
-``--release`` runs of release 1.1.
+The whole sign-off again with the fixed bench (commit 013ac55's files)::
+
+    signoff run signoff/colorado_fei_metal.toml -j 8 --record --out build/signoff/metal_full2
+
+ended, in 54 minutes::
+
+    SIGNOFF PASS colorado_fei_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with the figures of the table above (setup +0.204 ns, hold +0.077 ns,
+203.17 mW, wire 6,182,120 um), the [frozen] check's six kept items at 0
+changes, base_layers among them, and its figures recorded in
+runs/signoff.csv under colorado_fei_metal.
+
+Not yet run: the fresh-clone ``make signoff`` of all three databases and
+the ``--release`` runs of colorado_fei_eco and colorado_fei_metal.

@@ -33,3 +33,20 @@ colorado_fei_eco,setup_slack_ns,0.203978
 colorado_fei_eco,synth_cells,98397
 colorado_fei_eco,timed_endpoints,111891
 colorado_fei_eco,wire_length_um,6.18161e+06
+colorado_fei_metal,bench_engines,2
+colorado_fei_metal,bench_flagged_interval,272
+colorado_fei_metal,bench_miscorrect_interval,465.5
+colorado_fei_metal,cell_area_um2,2.66052e+06
+colorado_fei_metal,core_area_um2,4.88581e+06
+colorado_fei_metal,die_area_um2,4.98325e+06
+colorado_fei_metal,excepted_endpoints,3742
+colorado_fei_metal,exceptions,14
+colorado_fei_metal,hold_slack_ns,0.076543
+colorado_fei_metal,max_delays_ns,6.25
+colorado_fei_metal,miscorrect_engine_cycles,931
+colorado_fei_metal,period_ns,6.25
+colorado_fei_metal,power_mw,203.166
+colorado_fei_metal,setup_slack_ns,0.203978
+colorado_fei_metal,synth_cells,98354
+colorado_fei_metal,timed_endpoints,111891
+colorado_fei_metal,wire_length_um,6.18212e+06
