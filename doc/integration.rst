@@ -392,9 +392,18 @@ setup +0.209 ns and hold +0.075 ns, and its release run ended SIGNOFF PASS
 with 31 checks passed.
 runs/kit_eco.rst gives the ECO and its figures.
 
-Release 1.1 signs off the kit-update database with its spares and the
-metal-only database. The kit-update database with spares ended SIGNOFF
-PASS colorado_fei_eco (runs/spares_1.rst), and the metal-only database
-SIGNOFF PASS colorado_fei_metal with its [frozen] check keeping base_layers
-(runs/metal_1.rst). The fresh-clone runs and the release runs of both have
-not been run yet, and release 1.1 is not yet marked (README, Status).
+Release 1.1 is commit 3a99cf1. All three databases were rebuilt from a
+fresh clone of it and judged there with the release bars
+(runs/release_1_1.rst): SIGNOFF PASS colorado_fei with 30 checks passed,
+SIGNOFF PASS colorado_fei_eco (with its 1,260 spares) with 31, and SIGNOFF
+PASS colorado_fei_metal (the metal-only change) with 31, its [frozen] check
+keeping ports, pins, pin order, outline, base_layers and clock_tree. The
+kit-update database with spares and the metal database read the same worst
+slacks, setup +0.204 ns at the slow corner and hold +0.077 ns at the fast
+one; the metal database draws 203.2 mW against 203.3 mW. The
+database that goes to the chip is colorado_fei_eco, whose base layers the
+metal database shares: colorado_fei_eco keeps release 1.0's register
+behaviour (ENABLE resets to 1, CONFIG REVISION reads 0), and
+colorado_fei_metal is its metal revision with the behaviour of the section
+above, on the same base masks. The runs on each are in runs/spares_1.rst and
+runs/metal_1.rst.

@@ -226,5 +226,7 @@ with the figures of the table above (setup +0.204 ns, hold +0.077 ns,
 changes, base_layers among them, and its figures recorded in
 runs/signoff.csv under colorado_fei_metal.
 
-Not yet run: the fresh-clone ``make signoff`` of all three databases and
-the ``--release`` runs of colorado_fei_eco and colorado_fei_metal.
+The fresh-clone ``make signoff`` of all three databases with the release
+bars followed at commit 3a99cf1: SIGNOFF PASS colorado_fei_metal with 31
+checks passed, the record check among them with these figures again
+(runs/release_1_1.rst).

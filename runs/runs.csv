@@ -21,3 +21,6 @@ release-1,"whole sign-off and release run from a fresh clone, frozen database",0
 release-1-eco,"whole sign-off and release run from a fresh clone, ECO database",0.209,0.00,0.075,,0,3452185,release_1.rst
 spares-1,"kit-update ECO with 1,260 spare cells, whole sign-off (committed eco/)",0.204,0.00,0.077,,0,3468009,spares_1.rst
 metal-1,"metal-only change on spares-1, whole sign-off (second run, bench fixed)",0.204,0.00,0.077,,0,3468009,metal_1.rst
+release-1-1,"release run from a fresh clone of 3a99cf1, frozen database",0.210,0.00,0.067,,0,3394188,release_1_1.rst
+release-1-1-eco,"release run from a fresh clone of 3a99cf1, ECO database with spares",0.204,0.00,0.077,,0,3468009,release_1_1.rst
+release-1-1-metal,"release run from a fresh clone of 3a99cf1, metal-only database",0.204,0.00,0.077,,0,3468009,release_1_1.rst
