@@ -146,7 +146,7 @@ CHECK_STEPS := model-test unit-test function-check four-state report check-floor
                test-scan-shift kit-eco test-banned eco-equivalence spare-report eco-check-final \
                test-check-spares eco-four-state test-eco-four-state metal-model-test metal-unit-test metal-four-state \
                metal-function-check metal-route metal-gds metal-check-banned metal-equivalence metal-scan \
-               metal-four-state-netlist
+               metal-four-state-netlist test-metal-diode
 
 # make stops at the first step that fails, so reaching the end means every step passed.
 check: $(CHECK_STEPS)

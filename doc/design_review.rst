@@ -289,8 +289,15 @@ runs/metal_1.rst (the metal-only change).
      - A metal-only change can add a long new net that breaks an antenna rule,
        and the change cannot add a diode.
      - medium
-     - The script runs the antenna check on the changed nets and stops on
-       any violation; two sg13g2_antennanp per cluster are there for a fix.
-       A spare-diode repair is not scripted.
-     - The metal-only run: 0 antenna violations; the sign-off antenna check
-       of colorado_fei_metal.
+     - The script checks each changed net for antenna violations and joins
+       a failing one to the nearest free spare diode (two sg13g2_antennanp
+       a cluster), then routes it again, for two rounds at most; what is
+       left, or a violation on a net that it did not edit, stops it.
+     - The metal-only run: 0 antenna violations, no diode taken; the
+       sign-off antenna check of colorado_fei_metal. make test-metal-diode
+       runs the same change with eco_config_rv8 repaired as if it had
+       failed: spare_0_6_antennanp_0 joins it, 0 router and antenna
+       violations, 0 cells changed, equivalent to the patched RTL; its
+       check fails on the change without a diode. No real antenna miss was
+       made: the test starts the repair from its net list, not from a
+       failing antenna check.

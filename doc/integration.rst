@@ -290,7 +290,9 @@ and on the reset tree); these nets can lie several hundred micrometres away.
 A fix that goes to a cluster and back needs 0.52 ns of slack at the slow
 corner through a near cluster (60 um) and 3.15 ns through the remote one
 (532 um), 1.20 ns through the cluster's buffer (the specification's "Delay of
-a fix").
+a fix"). A changed net that breaks an antenna rule takes a spare diode of the
+nearest cluster with a free one; eco/metal_change.tcl does that for its own
+nets.
 
 Metal revision (release 1.1)
 ----------------------------

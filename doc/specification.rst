@@ -610,7 +610,12 @@ no flop, each the nearest spare of its type to the cells that it joins
 3. The used spares' inputs leave their tie nets.
 
 No cell is added, removed, moved or resized, fill included; the changed nets
-are routed again on Metal1 to Metal5. Each edit, its net names and the slack
+are routed again on Metal1 to Metal5. A changed net that then breaks an
+antenna rule takes the free spare diode (sg13g2_antennanp) nearest to its
+load farthest from the driver, whose pin leaves its tie net, and is routed
+again; two such rounds at most, after which any antenna violation left
+stops the script. A violation on a net that the change did not edit also
+stops it, since it is not the change's to repair. Each edit, its net names and the slack
 of each path that it touches are recorded in the metal-only ECO's run record.
 The patched RTL is synthesized as the reference, and the metal netlist is
 proved equal to it by the project's equivalence check and the sign-off

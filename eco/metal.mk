@@ -11,6 +11,11 @@ METAL_ENV := FLOW_OUT=$(METAL_DIR) KIT_RC_DIR=$(KIT_UPDATE_DIR)
 export METAL_READ_VALUE_NET := _002340_
 export METAL_CONFIG_DECODE_NET := _002315_
 
+# Rounds of antenna repair by spare diodes, and the nets to repair as if they had failed
+# (none in the change itself)
+export METAL_DIODE_ROUNDS := 2
+export METAL_DIODE_NETS :=
+
 .PHONY: metal metal-synth metal-route metal-gds metal-check-banned metal-equivalence metal-scan \
         metal-signoff
 
@@ -30,12 +35,13 @@ $(METAL_DIR)/start.odb: $(ECO_DIR)/final.odb FORCE
 	@[ -f $@ ] || rm -f $(METAL_DIR)/start.hash
 	@$(STAGE) $(METAL_DIR)/start "$<" "" cp $< $@
 
+METAL_SETTINGS := $(ROUTE_KIT_SETTINGS) KIT_RC_DIR METAL_READ_VALUE_NET METAL_CONFIG_DECODE_NET \
+	FILL_CELLS DETAIL_ROUTE_ITERATIONS THREADS METAL_DIODE_ROUNDS METAL_DIODE_NETS
+
 metal-route: $(METAL_DIR)/final.odb
 $(METAL_DIR)/final.odb: $(METAL_DIR)/start.odb $(KIT_UPDATE_DIR)/trace.txt FORCE
 	@$(METAL_ENV) $(STAGE) $(METAL_DIR)/metal "$< eco/metal_change.tcl eco/banned_cells.tcl $(ECO_COMMON)" \
-	 "$(ROUTE_KIT_SETTINGS) KIT_RC_DIR METAL_READ_VALUE_NET METAL_CONFIG_DECODE_NET FILL_CELLS \
-	 DETAIL_ROUTE_ITERATIONS THREADS" \
-	 $(RUN_PNR) eco/metal_change.tcl
+	 "$(METAL_SETTINGS)" $(RUN_PNR) eco/metal_change.tcl
 
 metal-gds: $(METAL_DIR)/final.gds
 $(METAL_DIR)/final.gds: $(METAL_DIR)/final.odb FORCE
@@ -70,3 +76,28 @@ metal-four-state-netlist: $(METAL_DIR)/final.odb
 	@bash tools/four_state_netlist.sh $(METAL_DIR)/final.v 2>&1 | tee $(METAL_DIR)/four_state_netlist.log
 	@grep -q '^four-state netlist check passed: in_ready 0 ' $(METAL_DIR)/four_state_netlist.log || \
 	    { echo "in_ready is not low after reset in the metal netlist"; exit 1; }
+
+# The antenna repair by spare diodes, run on the same change with one of its nets repaired
+# as if it had failed: a spare diode must join that net, routing and antennas must stay
+# clean, no cell may change, and the netlist must stay equivalent to the patched RTL
+METAL_DIODE_DIR := $(BUILD)/metal_diode
+METAL_DIODE_TEST_NET := eco_config_rv8
+.PHONY: test-metal-diode
+$(METAL_DIODE_DIR)/start.odb: $(ECO_DIR)/final.odb FORCE
+	@mkdir -p $(METAL_DIODE_DIR)
+	@[ -f $@ ] || rm -f $(METAL_DIODE_DIR)/start.hash
+	@$(STAGE) $(METAL_DIODE_DIR)/start "$<" "" cp $< $@
+
+$(METAL_DIODE_DIR)/final.odb: $(METAL_DIODE_DIR)/start.odb $(KIT_UPDATE_DIR)/trace.txt FORCE
+	@FLOW_OUT=$(METAL_DIODE_DIR) KIT_RC_DIR=$(KIT_UPDATE_DIR) METAL_DIODE_NETS=$(METAL_DIODE_TEST_NET) \
+	 $(STAGE) $(METAL_DIODE_DIR)/metal "$< eco/metal_change.tcl eco/banned_cells.tcl $(ECO_COMMON)" \
+	 "$(METAL_SETTINGS)" $(RUN_PNR) eco/metal_change.tcl
+
+test-metal-diode: $(METAL_DIODE_DIR)/final.odb $(METAL_DIR)/final.odb metal-synth
+	@! python3 scripts/check_metal_diode.py $(METAL_DIR)/reports/metal_edits.rpt $(METAL_DIR)/final.v \
+	    $(METAL_DIODE_TEST_NET) || { echo "the diode check passed on the change without a diode"; exit 1; }
+	@cat $(METAL_DIODE_DIR)/reports/metal_edits.rpt
+	@python3 scripts/check_metal_diode.py $(METAL_DIODE_DIR)/reports/metal_edits.rpt \
+	    $(METAL_DIODE_DIR)/final.v $(METAL_DIODE_TEST_NET)
+	@EQUIV_SOURCES="$$(echo $(METAL_SRC)/rtl/*.sv)" EQUIV_HINTS=$(METAL_SYNTH_DIR)/stages \
+	 EQUIV_RUN=metal_diode $(RUN_EQUIV) $(METAL_DIODE_DIR)/final.odb

@@ -76,15 +76,22 @@ proc take_spare {type x y} {
     return $inst
 }
 
-# Spare inputs leave their tie nets, whose wires then go too
+# Spare inputs leave their tie nets, whose wires then go too. touched holds every net
+# that the change edits, round the nets that the present routing round edits.
 set touched {}
+set round {}
+proc touch {net} {
+    dict set ::touched [$net getName] $net
+    dict set ::round [$net getName] $net
+}
+
 proc free_inputs {inst} {
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
             $net setDoNotTouch 0
-            dict set ::touched [$net getName] $net
+            touch $net
             $iterm disconnect
         }
     }
@@ -93,17 +100,116 @@ proc free_inputs {inst} {
 proc connect {iterm net} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
-        dict set ::touched [$old getName] $old
+        touch $old
         $iterm disconnect
     }
     $iterm connect $net
-    dict set ::touched [$net getName] $net
+    touch $net
 }
 
 proc new_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
-    dict set ::touched $name $net
+    touch $net
     return $net
+}
+
+# Routes again the nets that the round edited: their wires go, global routing places
+# them, and the detailed router draws them
+proc route_round {} {
+    global_route -start_incremental
+    foreach net [dict values $::round] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+    set ::round {}
+}
+
+# Nets of the change that break an antenna rule. A net that the change did not edit
+# is not the change's to repair, and stops the script.
+proc antenna_nets {} {
+    set total [check_antennas]
+    set failing {}
+    set found 0
+    foreach name [lsort [dict keys $::touched]] {
+        set net [dict get $::touched $name]
+        if {[llength [$net getITerms]] == 0} {
+            continue
+        }
+        set count [check_antennas -net $name]
+        if {$count > 0} {
+            lappend failing $net
+            incr found $count
+        }
+    }
+    if {$found < $total} {
+        error "metal change: [expr {$total - $found}] antenna violations on nets that the change did not edit"
+    }
+    return $failing
+}
+
+# Antenna repair by spare diodes. Each failing net takes the free spare diode nearest to
+# the net's load that lies farthest from its driver, and is routed again, for at most
+# METAL_DIODE_ROUNDS rounds. Nets named in METAL_DIODE_NETS are repaired in the first
+# round as if they had failed, so that the repair can be run on a change that breaks no
+# rule (make test-metal-diode).
+set diodes {}
+proc far_load {net} {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {![llength $loads]} {
+        error "metal change: [$net getName] has no load for a diode"
+    }
+    if {$driver eq ""} {
+        return [lindex $loads 0]
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set best ""
+    foreach load $loads {
+        lassign [$load getLocation] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$best eq "" || $distance > [lindex $best 0]} {
+            set best [list $distance $load]
+        }
+    }
+    return [lindex $best 1]
+}
+
+proc repair_antennas_by_spares {forced rounds} {
+    for {set pass 1} {1} {incr pass} {
+        set failing [antenna_nets]
+        if {$pass == 1} {
+            foreach name $forced {
+                set net [[ord::get_db_block] findNet $name]
+                if {$net eq "NULL" || ![dict exists $::touched $name]} {
+                    error "metal change: $name is not a net of the change"
+                }
+                if {$net ni $failing} {
+                    lappend failing $net
+                }
+            }
+        }
+        if {![llength $failing] || $pass > $rounds} {
+            return [llength $failing]
+        }
+        foreach net $failing {
+            lassign [[far_load $net] getLocation] x y
+            set diode [take_spare antennanp $x $y]
+            free_inputs $diode
+            connect [pin_of $diode A] $net
+            dict lappend ::diodes [$net getName] [$diode getName]
+        }
+        route_round
+    }
 }
 
 proc place_of {inst} {
@@ -194,20 +300,16 @@ if {[llength $changed]} {
     error "metal change: [llength $changed] cells changed, [[lindex $changed 0] getName] first"
 }
 
-# Routing of the changed nets
-global_route -start_incremental
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
-detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+# Routing of the changed nets, then the antenna repair
+route_round
+set forced [expr {[info exists ::env(METAL_DIODE_NETS)] ? $::env(METAL_DIODE_NETS) : ""}]
+repair_antennas_by_spares $forced $::env(METAL_DIODE_ROUNDS)
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/metal_antennas.rpt]
 
 set report [open $reports/metal_edits.rpt w]
 puts $report "spares taken [lsort [dict keys $taken]]"
+puts $report "diodes taken [llength [concat {*}[dict values $diodes]]]: $diodes"
 puts $report "nets routed again [llength [dict keys $touched]]: [lsort [dict keys $touched]]"
 puts $report "cells changed [llength [changed_cells $before]]"
 puts $report "router violations $violations"

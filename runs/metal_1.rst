@@ -230,3 +230,37 @@ The fresh-clone ``make signoff`` of all three databases with the release
 bars followed at commit 3a99cf1: SIGNOFF PASS colorado_fei_metal with 31
 checks passed, the record check among them with these figures again
 (runs/release_1_1.rst).
+
+Antenna repair by spare diodes
+------------------------------
+
+After the release 1.1 runs, eco/metal_change.tcl gained an antenna repair by
+spare diodes (design review V8): each changed net is checked on its own
+after routing, and a failing one takes the free spare sg13g2_antennanp
+nearest to its load farthest from the driver and is routed again, for two
+rounds at most. The change itself breaks no rule, so the script takes no
+diode: rebuilt with the repair, build/metal/final.def is byte for byte the
+one that the release 1.1 run built from commit 3a99cf1 (MD5
+d22aa5acecdd99e1518afa0d99d17009), and the edit report gives "diodes taken
+0".
+
+``make test-metal-diode`` runs the same change into build/metal_diode with
+eco_config_rv8 repaired in the first round as if it had failed (27 s)::
+
+    spares taken spare_0_6_antennanp_0 spare_0_6_or2_0 spare_1_6_inv_0 spare_1_6_inv_1
+    diodes taken 1: eco_config_rv8 spare_0_6_antennanp_0
+    nets routed again 10: ... eco_config_rv8 ... spare_0_6_tielo_2_net ...
+    cells changed 0
+    router violations 0
+    antenna violations 0
+
+The diode stands in the OR's cluster, 199 um from the a22oi that the net
+loads, since no cluster lies nearer to that load. The netlist joins the
+diode's pin A to eco_config_rv8, the slack through the net is unchanged to
+the picosecond (setup +3.611 ns at the slow corner), and the netlist is
+equivalent to the patched RTL (25 s). scripts/check_metal_diode.py, which
+judges the report and the netlist, fails on the change without a diode
+("expected one diode for eco_config_rv8, the report gives 0"), and the
+make target runs that failing case first. The sign-off command was not run
+on this variant, and no real antenna miss was made to start the repair.
+
