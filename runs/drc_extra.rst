@@ -134,3 +134,35 @@ The SRAM macros' LEF views give
 antenna gate and diffusion areas for every pin, so the flow's own antenna
 repair already saw those nets. The deck itself was not tried on a spoiled
 layout here.
+
+Release 1.1 layouts
+-------------------
+
+The same decks ran on the two layouts that release 1.1 changes, the
+kit-update layout with its spares (colorado_fei_eco) and the metal-only
+layout (colorado_fei_metal), as the release 1.1 run built them from a fresh
+clone of commit 3a99cf1 (runs/release_1_1.rst). KLayout 0.30.8; the rule
+tables ran with ``--mp=5 --disable_extra_rules``, density with
+``--density_only --density_thr=4 --mp=2``, the two layouts side by side.
+
+==========================  ==========================  ==========================
+deck                        ECO with spares             metal-only change
+==========================  ==========================  ==========================
+rule tables (36)            8,704 metal1_pin_Offgrid    the same, 38 min (9.3 GB)
+                            markers, as on release
+                            1.0; nothing else, 38 min
+                            (9.2 GB)
+density                     106 markers, the same 13    the same 106, 14 min
+                            rules and counts as on
+                            release 1.0, 13 min
+antenna, stricter           0 markers (31 rules),       0 markers (31 rules),
+                            28 min, 5.8 GB              28 min, 5.9 GB
+extra rules (272 rules)     started, not finished       started, not finished
+                            when these records landed   when these records landed
+==========================  ==========================  ==========================
+
+The spares and the metal change add no marker of any kind to the rule
+tables, density or the stricter antenna deck. The deck of extra rules, which
+took over four hours a layout on release 1.0, was started on both layouts at
+22:31 UTC with the settings above; it had not ended when these records were
+written, so the extra rules are not judged on the release 1.1 layouts.
