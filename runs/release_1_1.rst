@@ -114,6 +114,23 @@ layout holds the ECO database's cells unchanged.
 The three surviving mutants are those of release 1.0 (26, 99 and 109);
 runs/verification.rst keeps the argument for each.
 
+Later commits
+-------------
+
+Commit 20f434f added the metal change's antenna repair by spare diodes
+(runs/metal_1.rst), which takes no diode in this change. A ``make check``
+of commit c91925a in a clean clone with an empty HOME, through the CI
+script, passed all 42 steps in 50 minutes and built the three final DEFs
+byte for byte as the release run did:
+
+====================  ================================
+database              MD5 of final.def
+====================  ================================
+frozen (build/route)  103e24dfa09a5f56a879cf2ff6f1eb2e
+ECO (build/eco)       94eb3606e7c28c7707ce88cb2029d005
+metal (build/metal)   d22aa5acecdd99e1518afa0d99d17009
+====================  ================================
+
 Not run by the sign-off command
 -------------------------------
 
