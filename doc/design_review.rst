@@ -195,9 +195,14 @@ runs/metal_1.rst (the metal-only change).
        cluster as it is placed; the register port's cluster records both
        clocks.
      - The spare report lists each cluster's recorded nets with sink counts
-       (7 at most) and arrivals (runs/spares_1.rst). Not shown: a fix that
-       uses a spare flop passing electrical, clocks and equivalence, since
-       the release 1.1 change needs no flop; that part stays open.
+       (7 at most) and arrivals (runs/spares_1.rst). make spare-flop-probe
+       joins the spare flops of clusters 2_3, 6_0 and 6_4 to their recorded
+       nets on a copy: 0 router, slew, capacitance and fanout violations,
+       recovery met; the near flop arrives within the registers' spread,
+       the 911 um one 34 ps after it with 0.30 ns of clock slew (see V2).
+       Not shown: a fix that uses a spare flop through the sign-off
+       command's electrical, clocks and equivalence checks, since the
+       release 1.1 change needs no flop; that part stays open.
    * - R11
      - A fix goes out to a cluster and back; at the updated kit's
        capacitance it can add more than the +0.209 ns of slack that the
@@ -246,7 +251,11 @@ runs/metal_1.rst (the metal-only change).
      - Listed as a weakness in the specification: a fix that takes a far
        spare flop routes that far or splits a nearer leaf. The arrival
        condition stays as a guard.
-     - The spare report (runs/spares_1.rst). Not fixed.
+     - The spare report (runs/spares_1.rst). Not fixed. The spare-flop
+       probe shows the cost: the leaf 911 um from cluster 6_4 takes the
+       design's setup slack from +0.285 to +0.035 ns (flow's extraction)
+       once a spare flop hangs on it, and puts that flop's clock outside
+       the registers' spread.
    * - V3
      - The delay of a fix must include the driver's extra delay and the slew
        that reaches the next stage, not only the spare's own delay.

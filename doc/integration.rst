@@ -287,6 +287,11 @@ leave them out. A fix that needs a register takes one, with the clock and
 reset nets recorded for its cluster in the spare report (``make
 spare-report``: a free load on an ungated register leaf of the right clock,
 and on the reset tree); these nets can lie several hundred micrometres away.
+Hung directly on the farthest recorded clock leaf (911 um), a spare flop
+arrived 34 ps after every register, and the design's worst setup slack,
+on a path that the leaf launches, fell by 0.25 ns (runs/spares_1.rst,
+spare-flop probe): such a fix drives the
+flop's clock through the cluster's sg13g2_buf_4 or takes a nearer leaf.
 A fix that goes to a cluster and back needs 0.52 ns of slack at the slow
 corner through a near cluster (60 um) and 3.15 ns through the remote one
 (532 um), 1.20 ns through the cluster's buffer (the specification's "Delay of

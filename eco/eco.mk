@@ -161,3 +161,21 @@ test-eco-four-state: $(ECO_FINAL).odb
 	fi
 	@grep 'spare output spare_0_2_sdfrbp_0' $(BUILD)/tb/four_state_bad_spare/run.log || \
 	    { tail -n 20 $(BUILD)/tb/four_state_bad_spare/run.log; exit 1; }
+
+# Probe of the recorded spare-flop nets: the spare flops of a near and two remote clusters
+# joined to their recorded clk leaf and reset net, routed and timed in a folder of their
+# own (the kit-update database is not changed)
+SPARE_PROBE_DIR := $(BUILD)/spare_probe
+SPARE_PROBE_CLUSTERS := 2_3 6_0 6_4
+.PHONY: spare-flop-probe
+$(SPARE_PROBE_DIR)/start.odb: $(ECO_DIR)/final.odb FORCE
+	@mkdir -p $(SPARE_PROBE_DIR)
+	@[ -f $@ ] || rm -f $(SPARE_PROBE_DIR)/start.hash
+	@$(STAGE) $(SPARE_PROBE_DIR)/start "$<" "" cp $< $@
+
+spare-flop-probe: $(SPARE_PROBE_DIR)/start.odb spare-report
+	@FLOW_OUT=$(SPARE_PROBE_DIR) KIT_RC_DIR=$(KIT_UPDATE_DIR) SPARE_NETS=$(ECO_DIR)/reports/spare_nets.txt \
+	 SPARE_PROBE_CLUSTERS="$(SPARE_PROBE_CLUSTERS)" SPARE_PROBE_REPORT=$(SPARE_PROBE_DIR)/probe.rpt \
+	 $(RUN_PNR) eco/spare_flop_probe.tcl > $(SPARE_PROBE_DIR)/probe.log 2>&1 || \
+	    { tail -n 20 $(SPARE_PROBE_DIR)/probe.log; exit 1; }
+	@cat $(SPARE_PROBE_DIR)/probe.rpt

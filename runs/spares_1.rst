@@ -128,3 +128,46 @@ except name matching a change. The constrained check passed with the 60
 spare flops' clocks tied low (design review V1), electrical passed with the
 tie cells at 8 loads at most (V7), placement passed with the channel
 clusters (V6).
+
+Probe of the recorded spare-flop nets
+-------------------------------------
+
+``make spare-flop-probe`` (eco/spare_flop_probe.tcl) copies the kit-update
+database with spares into build/spare_probe and joins the spare flop of
+three clusters to the clk leaf and the reset net that the spare report
+records for them, as a fix that takes the flop would: cluster 2_3, whose
+leaf lies 14 um away; 6_0, whose reset net lies 1,895 um away; and 6_4,
+whose leaf lies 911 um away, the farthest. D and the scan inputs stay tied
+low. The changed nets are routed again and the copy is timed on extracted
+wires at the slow and fast corners (26 s, commit of this record)::
+
+    registers' clk arrival, slow corner, late: 1.980 to 2.277 ns
+    router violations 0
+    slew, capacitance and fanout violations 0 0 0
+    func_slow  setup wns   0.035   hold wns   0.300 (ns)
+    shift_slow setup wns   1.634   hold wns   0.300 (ns)
+    func_fast  setup wns   1.999   hold wns   0.099 (ns)
+    shift_fast setup wns   4.426   hold wns   0.099 (ns)
+    cells changed 0
+    cluster  flop                 loads reset net            loads arr (ns) within slew (ns) wire (um) recovery
+    2_3      spare_2_3_sdfrbp_0       8 net40035                 8    2.120    yes     0.096       306    2.614
+    6_0      spare_6_0_sdfrbp_0       7 reset_tree_3962_net      8    2.133    yes     0.152      2586    2.124
+    6_4      spare_6_4_sdfrbp_0       8 reset_tree_3962_net      8    2.311     no     0.304      3136    2.193
+
+(loads: sinks of the net with the spare flop; arrival and slew at the
+flop's CLK, slow corner, late; wire: routed length of its clock and reset
+nets; recovery: the worst slack at its RESET_B.)
+
+The near flop is clocked within the registers' spread. The 911 um wire on
+clknet_leaf_292_clk makes the flop of cluster 6_4 arrive 34 ps after every
+register, at 0.30 ns of slew, and slows the leaf's own registers: the worst
+setup path, g_engine[1].u_engine.column[0] to inverse_input[0], now starts
+at 2.275 ns with 0.298 ns of clock slew, and the design's worst setup slack
+falls from +0.285 ns (the kit-update database in the same extraction) to
++0.035 ns. The spread's top moves from 2.258 to 2.277 ns for the same
+reason. The reset nets took two new loads of 6_0 and 6_4 on
+reset_tree_3962_net within its limit of 8, with recovery met by over 2 ns.
+A fix that takes a remote spare flop therefore buffers its clock with the
+cluster's sg13g2_buf_4 or takes a nearer leaf (design review R10 and V2).
+The typical corner, at which the clock-slew limit of 150 ps applies, was
+not timed here, and the sign-off command was not run on the copy.
