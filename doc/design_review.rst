@@ -199,7 +199,8 @@ runs/metal_1.rst (the metal-only change).
        joins the spare flops of clusters 2_3, 6_0 and 6_4 to their recorded
        nets on a copy: 0 router, slew, capacitance and fanout violations,
        recovery met; the near flop arrives within the registers' spread,
-       the 911 um one 34 ps after it with 0.30 ns of clock slew (see V2).
+       the 911 um one 34 ps after it, and its leaf's clock slew reaches
+       0.185 ns at the typical corner, over the 150 ps limit (see V2).
        Not shown: a fix that uses a spare flop through the sign-off
        command's electrical, clocks and equivalence checks, since the
        release 1.1 change needs no flop; that part stays open.
@@ -254,8 +255,8 @@ runs/metal_1.rst (the metal-only change).
      - The spare report (runs/spares_1.rst). Not fixed. The spare-flop
        probe shows the cost: the leaf 911 um from cluster 6_4 takes the
        design's setup slack from +0.285 to +0.035 ns (flow's extraction)
-       once a spare flop hangs on it, and puts that flop's clock outside
-       the registers' spread.
+       once a spare flop hangs on it, puts that flop's clock outside the
+       registers' spread and the leaf's clock slew over its limit.
    * - V3
      - The delay of a fix must include the driver's extra delay and the slew
        that reaches the next stage, not only the spare's own delay.

@@ -288,7 +288,8 @@ reset nets recorded for its cluster in the spare report (``make
 spare-report``: a free load on an ungated register leaf of the right clock,
 and on the reset tree); these nets can lie several hundred micrometres away.
 Hung directly on the farthest recorded clock leaf (911 um), a spare flop
-arrived 34 ps after every register, and the design's worst setup slack,
+arrived 34 ps after every register, its leaf's clock slew went over the
+limit (0.185 ns at the typical corner), and the design's worst setup slack,
 on a path that the leaf launches, fell by 0.25 ns (runs/spares_1.rst,
 spare-flop probe): such a fix drives the
 flop's clock through the cluster's sg13g2_buf_4 or takes a nearer leaf.

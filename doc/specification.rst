@@ -522,10 +522,10 @@ net either routes that far, at the delay given below, or takes a nearer leaf
 and splits its load. This is a weakness of the grid, listed in the design
 review. ``make spare-flop-probe`` joins the spare flops of a near and two
 remote clusters to their recorded nets on a copy of the database: the leaf
-911 um away gives the spare flop a clock 34 ps later than every register
-and a clock slew of 0.30 ns at the slow corner, and slows its own registers
-enough to take the design's setup slack from +0.285 to +0.035 ns in the
-flow's extraction. A fix that takes a spare flop more than a few hundred
+911 um away gives the spare flop a clock 34 ps later than every register,
+raises the clock slew on that leaf to 0.185 ns at the typical corner, over
+the limit of 150 ps, and slows its registers enough to take the design's
+setup slack from +0.285 to +0.035 ns in the flow's extraction. A fix that takes a spare flop more than a few hundred
 micrometres from its recorded clock net therefore drives that net through
 the cluster's sg13g2_buf_4, or takes a nearer leaf; the near case (14 um)
 stays in the registers' spread at 0.10 ns of slew.

@@ -178,4 +178,15 @@ spare-flop-probe: $(SPARE_PROBE_DIR)/start.odb spare-report
 	 SPARE_PROBE_CLUSTERS="$(SPARE_PROBE_CLUSTERS)" SPARE_PROBE_REPORT=$(SPARE_PROBE_DIR)/probe.rpt \
 	 $(RUN_PNR) eco/spare_flop_probe.tcl > $(SPARE_PROBE_DIR)/probe.log 2>&1 || \
 	    { tail -n 20 $(SPARE_PROBE_DIR)/probe.log; exit 1; }
+	@FLOW_OUT=$(SPARE_PROBE_DIR) KIT_RC_DIR=$(KIT_UPDATE_DIR) SPARE_PROBE_CLUSTERS="$(SPARE_PROBE_CLUSTERS)" \
+	 SPARE_PROBE_REPORT=$(SPARE_PROBE_DIR)/probe.rpt \
+	 $(RUN_PNR) eco/spare_flop_typ.tcl > $(SPARE_PROBE_DIR)/probe_typ.log 2>&1 || \
+	    { tail -n 20 $(SPARE_PROBE_DIR)/probe_typ.log; exit 1; }
+	@mkdir -p $(SPARE_PROBE_DIR)/base && cp $(ECO_DIR)/final.odb $(SPARE_PROBE_DIR)/base/probe.odb
+	@echo "kit-update database without the probe:" > $(SPARE_PROBE_DIR)/base/probe.rpt
+	@FLOW_OUT=$(SPARE_PROBE_DIR)/base KIT_RC_DIR=$(KIT_UPDATE_DIR) SPARE_PROBE_CLUSTERS="$(SPARE_PROBE_CLUSTERS)" \
+	 SPARE_PROBE_REPORT=$(SPARE_PROBE_DIR)/base/probe.rpt \
+	 $(RUN_PNR) eco/spare_flop_typ.tcl > $(SPARE_PROBE_DIR)/base/probe_typ.log 2>&1 || \
+	    { tail -n 20 $(SPARE_PROBE_DIR)/base/probe_typ.log; exit 1; }
 	@cat $(SPARE_PROBE_DIR)/probe.rpt
+	@head -n 2 $(SPARE_PROBE_DIR)/base/probe.rpt

@@ -123,3 +123,4 @@ report_checks -path_delay max -to [get_pins spare_*_sdfrbp_0/RESET_B] \
 report_checks -path_delay max -scenes [scenes_at slow] -sort_by_slack -group_path_count 3 -digits 3 \
     -fields {slew capacitance fanout} > $out_dir/probe_setup.rpt
 report_worst_slack -max -digits 3 >> $out_dir/probe_setup.rpt
+save_stage probe

@@ -153,10 +153,15 @@ wires at the slow and fast corners (26 s, commit of this record)::
     2_3      spare_2_3_sdfrbp_0       8 net40035                 8    2.120    yes     0.096       306    2.614
     6_0      spare_6_0_sdfrbp_0       7 reset_tree_3962_net      8    2.133    yes     0.152      2586    2.124
     6_4      spare_6_4_sdfrbp_0       8 reset_tree_3962_net      8    2.311     no     0.304      3136    2.193
+    typical corner: largest clock slew at a register 0.176 ns (u_selector.u_writer.rec_w_mask[18]$_DFFE_PP_/CLK)
+    typical corner: clock slew at spare_2_3_sdfrbp_0 0.061 ns
+    typical corner: clock slew at spare_6_0_sdfrbp_0 0.093 ns
+    typical corner: clock slew at spare_6_4_sdfrbp_0 0.185 ns
 
 (loads: sinks of the net with the spare flop; arrival and slew at the
 flop's CLK, slow corner, late; wire: routed length of its clock and reset
-nets; recovery: the worst slack at its RESET_B.)
+nets; recovery: the worst slack at its RESET_B. The typical-corner lines come
+from eco/spare_flop_typ.tcl, a session of its own on the probed copy.)
 
 The near flop is clocked within the registers' spread. The 911 um wire on
 clknet_leaf_292_clk makes the flop of cluster 6_4 arrive 34 ps after every
@@ -167,7 +172,11 @@ falls from +0.285 ns (the kit-update database in the same extraction) to
 +0.035 ns. The spread's top moves from 2.258 to 2.277 ns for the same
 reason. The reset nets took two new loads of 6_0 and 6_4 on
 reset_tree_3962_net within its limit of 8, with recovery met by over 2 ns.
+At the typical corner, where the clock-slew limit of 150 ps applies, the
+same leaf gives 0.185 ns at the spare flop and 0.176 ns at a register that
+it clocks (rec_w_mask[18]), over the limit; the same script on the
+kit-update database itself, which the target runs too, gives 0.079 ns at
+most (u_slots.fix_wdata_q[23]). The near and the 6_0 flops stay at 0.061 and 0.093 ns.
 A fix that takes a remote spare flop therefore buffers its clock with the
 cluster's sg13g2_buf_4 or takes a nearer leaf (design review R10 and V2).
-The typical corner, at which the clock-slew limit of 150 ps applies, was
-not timed here, and the sign-off command was not run on the copy.
+The sign-off command was not run on the copy.
