@@ -291,8 +291,8 @@ Hung directly on the farthest recorded clock leaf (911 um), a spare flop
 arrived 34 ps after every register, its leaf's clock slew went over the
 limit (0.185 ns at the typical corner), and the design's worst setup slack,
 on a path that the leaf launches, fell by 0.25 ns (runs/spares_1.rst,
-spare-flop probe): such a fix drives the
-flop's clock through the cluster's sg13g2_buf_4 or takes a nearer leaf.
+spare-flop probe). Such a fix takes a spare flop near a leaf with a free
+load, or splits a nearer leaf; a buffered connection was not tried.
 A fix that goes to a cluster and back needs 0.52 ns of slack at the slow
 corner through a near cluster (60 um) and 3.15 ns through the remote one
 (532 um), 1.20 ns through the cluster's buffer (the specification's "Delay of

@@ -525,10 +525,11 @@ remote clusters to their recorded nets on a copy of the database: the leaf
 911 um away gives the spare flop a clock 34 ps later than every register,
 raises the clock slew on that leaf to 0.185 ns at the typical corner, over
 the limit of 150 ps, and slows its registers enough to take the design's
-setup slack from +0.285 to +0.035 ns in the flow's extraction. A fix that takes a spare flop more than a few hundred
-micrometres from its recorded clock net therefore drives that net through
-the cluster's sg13g2_buf_4, or takes a nearer leaf; the near case (14 um)
-stays in the registers' spread at 0.10 ns of slew.
+setup slack from +0.285 to +0.035 ns in the flow's extraction. A fix that
+needs a register therefore takes a spare flop near a leaf with a free load,
+or splits a nearer leaf, rather than a plain wire of several hundred
+micrometres; the near case (14 um) stays in the registers' spread at
+0.10 ns of slew. A connection through a spare buffer was not tried.
 
 The spare report (make spare-report) gives the count by cell type, the
 spares' share of the logic cells and of the cell area, the largest Manhattan

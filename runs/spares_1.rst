@@ -177,6 +177,7 @@ same leaf gives 0.185 ns at the spare flop and 0.176 ns at a register that
 it clocks (rec_w_mask[18]), over the limit; the same script on the
 kit-update database itself, which the target runs too, gives 0.079 ns at
 most (u_slots.fix_wdata_q[23]). The near and the 6_0 flops stay at 0.061 and 0.093 ns.
-A fix that takes a remote spare flop therefore buffers its clock with the
-cluster's sg13g2_buf_4 or takes a nearer leaf (design review R10 and V2).
+A fix that needs a register therefore takes a spare flop near a leaf with a
+free load, or splits a nearer leaf (design review R10 and V2); a
+connection through a spare buffer was not tried.
 The sign-off command was not run on the copy.
