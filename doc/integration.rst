@@ -372,8 +372,8 @@ does not judge the views above against the layout, which the views check
 does for ports, corners, nets and chain ends but not for timing. It leaves
 out the kit's extra DRC rules and its density rules, which were run apart
 (runs/drc_extra.rst: the 272 extra rules clean on both release 1.0
-layouts, and not run to the end on the release 1.1 layouts, whose rule
-tables, density and antennas gave release 1.0's results;
+layouts and on both release 1.1 layouts, whose rule tables, density and
+antennas gave release 1.0's results;
 of the rule tables, offgrid marks Metal1 pin-purpose shapes inside the
 kit's SRAM cells, which the chip's own deck will see too; density flags the
 chip's fill), and it does not search the shift mode's crossings.

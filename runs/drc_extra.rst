@@ -157,12 +157,13 @@ density                     106 markers, the same 13    the same 106, 14 min
                             release 1.0, 13 min
 antenna, stricter           0 markers (31 rules),       0 markers (31 rules),
                             28 min, 5.8 GB              28 min, 5.9 GB
-extra rules (272 rules)     started, not finished       started, not finished
-                            when these records landed   when these records landed
+extra rules (272 rules)     0 markers, 2 h 27 min       0 markers, 2 h 26 min
+                            (6.7 GB)                    (6.8 GB)
 ==========================  ==========================  ==========================
 
 The spares and the metal change add no marker of any kind to the rule
-tables, density or the stricter antenna deck. The deck of extra rules, which
-took over four hours a layout on release 1.0, was started on both layouts at
-22:31 UTC with the settings above; it had not ended when these records were
-written, so the extra rules are not judged on the release 1.1 layouts.
+tables, density, the stricter antenna deck or the extra rules. The deck of
+extra rules ran by itself on each layout with the settings of the release
+1.0 runs above (deep mode, 4 threads, lowest priority), both side by side
+with the tables and later runs, and each ended with every one of the 272
+rules reporting 0 errors ("Number of DRC errors for maximum rule set: 0").

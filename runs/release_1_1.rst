@@ -121,7 +121,8 @@ Commit 20f434f added the metal change's antenna repair by spare diodes
 (runs/metal_1.rst), which takes no diode in this change. A ``make check``
 of commit c91925a in a clean clone with an empty HOME, through the CI
 script, passed all 42 steps in 50 minutes and built the three final DEFs
-byte for byte as the release run did:
+byte for byte as the release run did; the same at commit ce97de0 passed
+again in 46 minutes with the same metal DEF:
 
 ====================  ================================
 database              MD5 of final.def
