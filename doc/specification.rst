@@ -629,3 +629,154 @@ of each path that it touches are recorded in the metal-only ECO's run record.
 The patched RTL is synthesized as the reference, and the metal netlist is
 proved equal to it by the project's equivalence check and the sign-off
 command's.
+
+Release 1.2: a low-power derivative
+-----------------------------------
+
+colorado_fei_lp is a second implementation of release 1.0's function with
+clock gates added where the workload shows registers that are clocked to no
+purpose. It goes to the chip in place of colorado_fei_eco: the outline, macro
+places, pins, pin order and power grid are the same, and software sees the
+release 1.0 registers (ENABLE resets to 1, REVISION reads 0). The goal is at
+most 170 mW on the workload at the typical corner, against 203.3 mW for
+colorado_fei_eco. The three released databases are not changed by it.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's per-instance power table of colorado_fei_eco's
+release run, charged to units by scripts/power_report.py, gives the figures
+below (mW at the typical corner, on the workload's own activity).
+
+===============================  ======  ===========================================
+part                             mW      note
+===============================  ======  ===========================================
+engines' ring registers          94.0    17,980 flops, clocked 56% of the run
+clock tree buffers               43.0    4,158 buffers; the leaves drive 2.9 fF a flop
+other registers                  39.0    7,621 flops outside the engines
+combinational cells              17.2
+SRAMs                            3.4
+===============================  ======  ===========================================
+
+A ring flop costs 0.0214 pJ of internal energy for a clock cycle with its
+data steady (sg13g2_sdfrbpq_1 at typical, 0.0107 pJ on each edge at 0.1 ns of
+clock slew), and its leaf buffer 4.1 fJ more to swing its 2.9 fF clock pin at
+1.2 V. The table charges the ring's flops 0.045 pJ for each cycle that they
+are clocked, so about half of a ring flop's energy follows its data and half
+its clock.
+
+Column gates in the engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No step after step k reads columns 0 to k of the ring. Step k reads column k
+for the factor and column k + 1 for the next pivot's inverse, and the unload
+reads only the right-hand column. Each ring column of 290 flops therefore has
+a clock gate of its own (g_column_gate[j], j = 0 to 29), and the right-hand
+column keeps the ring gate (u_ring_gate). Column j's gate opens when the
+ring gate would, that is on a row load or in a solve cycle other than the
+first normalize cycle, and while live bit j is set. The 30 live bits are a
+thermometer register that is full after reset and after the solution has been
+copied out, and loses its lowest set bit in the last cycle of each step, one
+cycle before the column stops being read. The enable is the ring enable ANDed
+with a register output, so no path joins the column select to the update
+path. The first normalize cycle keeps every gate shut, as the ring gate does;
+a gate that opened there would shift 29 columns and leave the others, which
+loses row 1. A dead column holds the zeros that its step left (the old pivot
+row, which holds the one, joins the ring after the gate has shut), so the
+pivot row's dead columns stay zero as in release 1.0. scan_en opens every
+gate, as it opens the present ones.
+
+Per solve, a column j < 30 is clocked for the 30 load cycles and then for
+30 (j + 1) - 1 solve cycles, against 929 before. Over the 31 columns this
+takes away 45% of the ring's clock edges. On the table's figures the saving
+lies between the Liberty's clock energy alone (0.0214 pJ for each edge taken
+away, 16 mW) and the table's whole per-cycle energy of a ring flop
+(0.045 pJ, 42 mW), plus the ring leaves' share of the clock tree's 30 mW of
+leaf buffers, 45% of about 20 mW, 9 mW. The expected saving is 25 to 50 mW.
+
+Clock gates outside the engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five groups of registers outside the engines share one load enable and are
+clocked every cycle while holding their value through almost all of the
+workload (the data output changes on under 1.2% of the clock edges). Each
+takes one gate of its own in place of its hold multiplexers; the select
+between the group's entries stays.
+
+========================================  =====  =====  ============================  ==================
+group                                     flops  mW     enable                        Q changes a clock
+========================================  =====  =====  ============================  ==================
+u_selector.u_map exponents and powers     620    3.51   taken                         0.010
+u_injector stage_index_q and stage_value  600    3.46   a fetched record is written   0.0004
+u_stream_out fifo data, start and end     400    2.15   push                          0.0095
+u_selector.u_builder row                  310    2.02   start or advance              0.0092
+u_control request_q                       294    1.91   register_valid                0.0000
+========================================  =====  =====  ============================  ==================
+
+Together they hold 2,224 flops and 13.1 mW. With the clock stopped on over
+98% of the edges, each saves its clock energy (0.0214 pJ and 4.1 fJ of pin
+an edge, 4.1 uW a flop at 160 MHz), about 9 mW for the five, and its leaves'
+buffers about 3 mW more. The other groups that hold (redraw_state, 192 flops,
+1.0 mW, and about 60 smaller ones under 0.7 mW each) are left as they are,
+because a gate of 31 um2 and its enable path buy too little there.
+
+Expected power
+~~~~~~~~~~~~~~
+
+From 203.3 mW, the column gates take 25 to 50 mW and the other five gates
+about 12 mW; the 62 new gate cells add under 0.5 mW, and the 60 spare flops,
+now clock sinks, about 0.3 mW. The derivative should read 140 to 166 mW
+against the goal of 170 mW.
+
+The derivative's RTL
+~~~~~~~~~~~~~~~~~~~~
+
+rtl/ is the released RTL and is not changed. lp/rtl.patch holds the
+derivative's difference, and make applies it to a copy (build/lp/src) that
+the derivative's synthesis, bench runs and sign-off read. It changes these
+files:
+
+==========================  ===================================================
+file                        change
+==========================  ===================================================
+solver_engine.sv            live thermometer, 30 column gates, ring by column
+selector_map.sv             gate on the sorted list
+selector_builder.sv         gate on the row
+selector.sv                 scan_en to the map and the builder
+injector.sv                 gate on the staged records
+control.sv                  gate on the request fields
+stream_out.sv               gate on the FIFO entries
+colorado_fei.sv             scan_en to the selector, injector, control and
+                            stream_out
+tests/unit/selector_tb.sv   scan_en held low in the selector's unit bench
+tests/unit/selector.sh      the clock gate's model in that bench
+==========================  ===================================================
+
+The top's ports, the register map and every cycle at the ports are release
+1.0's, so the locked bench runs on the copy unchanged, with the same
+throughput (bench_flagged_interval 272, miscorrect interval times engines at
+most 936).
+
+Implementation
+~~~~~~~~~~~~~~
+
+The derivative is built from synthesis on with the updated kit: a copy of the
+cell Liberty marks the four banned cells dont_use, so neither synthesis nor
+any repair uses them, and every stage from the clock tree on reads the kit
+update's layer RC and extraction rules. Floorplan, pins, power grid and scan
+are the frozen flow's, so the outline, macro places, pins and their order and
+the grid are colorado_fei's. The starting utilization is measured against
+66% as for release 1.0; the drive-2 NAND and NOR cells of the updated kit add
+area and the gates remove hold multiplexers.
+
+The spare clusters of release 1.1 are placed after detailed placement and
+ahead of the clock tree, with the same mix and names, on the same grid and
+channels, so that the clock tree takes their flops as sinks. Each spare flop
+is clocked from an ungated leaf of its own clock (cfg_clk in the register
+port's cluster, clk elsewhere) and held in reset, with D, the scan inputs and
+RESET_B tied low, so a fix that takes it rewires only data and reset. The
+floorplan and scan check of this database holds every spare flop to that and
+lists it off the chains.
+
+The clock tree builds a subtree under each of the 62 column gates of the
+engines, with the same leaf size of 8 as the other gates.
