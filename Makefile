@@ -227,3 +227,5 @@ include flow/picture.mk
 include eco/eco.mk
 include eco/metal_source.mk
 include eco/metal.mk
+include eco/released.mk
+include lp/lp.mk
