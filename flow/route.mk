@@ -20,9 +20,13 @@ RC_CORNERS := slow=1.12 fast=0.88 typ=1.00
 
 .PHONY: kit-rc
 kit-rc: $(KIT_RC_DIR)/trace.txt
+# A flow on the updated kit names the kit update's folder as KIT_RC_DIR, and KIT_RC_SOURCE
+# hands its rules to eco/eco.mk.
+ifeq ($(KIT_RC_SOURCE),)
 $(KIT_RC_DIR)/trace.txt: scripts/kit_rc.py FORCE
 	@$(STAGE) $(KIT_RC_DIR)/kit_rc "scripts/kit_rc.py" "PDK_ROOT RC_CORNERS" \
 	 python3 scripts/kit_rc.py $(KIT_RC_DIR) --pdk-root $(PDK_ROOT) $(addprefix --corner ,$(RC_CORNERS))
+endif
 
 # Clock tree and its repair
 # The buffer distance holds on every level of the tree, not only at the root. At
@@ -73,8 +77,10 @@ ROUTE_COMMON := flow/common.tcl flow/corners.tcl $(SDC) tools/tools.mk tools/pnr
                 $(KIT_RC_DIR)/trace.txt
 ROUTE_KIT_SETTINGS := $(KIT_SETTINGS) LIB_FAST MACRO_LIBS_FAST
 
-# The routing stages work on their own copy of the placed design.
-$(ROUTE_DIR)/detail_place.odb: $(FLOW_DIR)/detail_place.odb
+# The routing stages work on their own copy of the placed design, or of a later stage
+# before the clock tree that PLACED_STAGE names.
+PLACED_STAGE ?= detail_place
+$(ROUTE_DIR)/detail_place.odb: $(FLOW_DIR)/$(PLACED_STAGE).odb
 	@mkdir -p $(ROUTE_DIR)
 	cp $< $@
 

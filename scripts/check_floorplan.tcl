@@ -276,16 +276,54 @@ proc tied {iterm cells} {
     expr {$driver ne "" && [string match $cells [[[$driver getInst] getMaster] getName]]}
 }
 
+# With CHECK_SPARE_CLOCKS set to its clusters on cfg_clk, a spare flop must instead be a
+# sink of an ungated leaf of its own clock (cfg_clk in those clusters, clk elsewhere),
+# with RESET_B, D and the scan inputs tied low.
+proc spare_clock_problem {inst clock} {
+    set port [clock_port [$inst findITerm CLK]]
+    if {$port ne $clock} {
+        return "clocked from '$port', not $clock"
+    }
+    set net [[$inst findITerm CLK] getNet]
+    while {![llength [$net getBTerms]]} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return "no clock driver on [$net getName]"
+        }
+        set cell [[[$driver getInst] getMaster] getName]
+        if {[string match *gcp* $cell]} {
+            return "behind the clock gate [[$driver getInst] getName]"
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    foreach pin {RESET_B D SCD SCE} {
+        if {![tied [$inst findITerm $pin] sg13g2_tielo]} {
+            return "$pin not tied low"
+        }
+    }
+    return ""
+}
+
 set allowed [expr {[info exists ::env(CHECK_UNCHAINED)] ? $::env(CHECK_UNCHAINED) : ""}]
+set clocked_spares [info exists ::env(CHECK_SPARE_CLOCKS)]
 set spares {}
 set unchained {}
 set loose {}
+set stray_spares {}
 dict for {name used} $flops {
     if {$used} {
         continue
     }
     set inst [$block findInst $name]
-    if {[regexp {^spare_.+_sdfrbp_[0-9]+$} $name] && [tied [$inst findITerm CLK] sg13g2_tie*] \
+    if {$clocked_spares && [regexp {^spare_(.+)_sdfrbp_[0-9]+$} $name -> cluster]} {
+        set clock [expr {$cluster in $::env(CHECK_SPARE_CLOCKS) ? "cfg_clk" : "clk"}]
+        set problem [spare_clock_problem $inst $clock]
+        if {$problem eq ""} {
+            lappend spares $name
+        } else {
+            lappend stray_spares "$name $problem"
+        }
+    } elseif {[regexp {^spare_.+_sdfrbp_[0-9]+$} $name] && [tied [$inst findITerm CLK] sg13g2_tie*] \
         && [tied [$inst findITerm RESET_B] sg13g2_tielo]} {
         lappend spares $name
     } elseif {$name in $allowed} {
@@ -294,7 +332,12 @@ dict for {name used} $flops {
         lappend loose $name
     }
 }
-if {[llength $spares]} {
+if {$clocked_spares} {
+    verdict [expr {[llength $stray_spares] == 0}] \
+        "[llength $stray_spares] spare flops off an ungated leaf of their clock or out of reset[expr {[llength $stray_spares] ? ": [join [lrange $stray_spares 0 4] {, }]" : ""}]"
+    verdict [expr {[llength $spares] > 0}] \
+        "[llength $spares] spare flops on ungated leaves of their clocks, held in reset, on no chain"
+} elseif {[llength $spares]} {
     puts "SPARE [llength $spares] spare flops tied off and held in reset, on no chain: [lsort -dictionary $spares]"
 }
 if {[llength $unchained]} {
