@@ -55,7 +55,10 @@ in_use = []
 for cell, name, text in instances:
     pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", text))
     inputs = {pin: net.strip() for pin, net in pins.items() if pin not in outputs[cell]}
-    if any(not tie_net.match(net) for net in inputs.values()):
+    # A spare flop that hangs on a clock leaf but keeps every other input tied is unused
+    # too, as in a database whose spare flops are sinks of the clock tree.
+    loose = [pin for pin, net in inputs.items() if not tie_net.match(net)]
+    if loose and not (cell.startswith("sg13g2_sdf") and loose == ["CLK"]):
         in_use.append(name)
         continue
     for pin in outputs[cell]:
