@@ -60,10 +60,13 @@ $(FLOW_DIR)/floorplan.odb: $(SYNTH_NETLIST) FORCE
 	@$(STAGE) $(FLOW_DIR)/floorplan "$< flow/floorplan.tcl $(FLOW_COMMON)" \
 	 "$(KIT_SETTINGS) $(FLOORPLAN_SETTINGS)" $(RUN_PNR) flow/floorplan.tcl
 
+# A derivative takes its pins from another design's pins stage (PINS_REFERENCE) through
+# a script of its own.
+PINS_SCRIPT ?= flow/pins.tcl
 pins: $(FLOW_DIR)/pins.odb
 $(FLOW_DIR)/pins.odb: $(FLOW_DIR)/floorplan.odb FORCE
-	@$(STAGE) $(FLOW_DIR)/pins "$< flow/pins.tcl $(FLOW_COMMON)" \
-	 "$(KIT_SETTINGS) $(PINS_SETTINGS)" $(RUN_PNR) flow/pins.tcl
+	@$(STAGE) $(FLOW_DIR)/pins "$< $(PINS_SCRIPT) $(FLOW_COMMON)$(if $(PINS_REFERENCE), $(PINS_REFERENCE))" \
+	 "$(KIT_SETTINGS) $(PINS_SETTINGS)" $(RUN_PNR) $(PINS_SCRIPT)
 
 scan_swap: $(FLOW_DIR)/scan_swap.odb
 $(FLOW_DIR)/scan_swap.odb: $(FLOW_DIR)/pins.odb FORCE

@@ -14,8 +14,10 @@ VIEWS_DATABASE_eco ?= $(BUILD)/eco
 VIEWS_RULES_eco ?= $(BUILD)/kit_update
 VIEWS_DATABASE_metal ?= $(BUILD)/metal
 VIEWS_RULES_metal ?= $(BUILD)/kit_update
+VIEWS_DATABASE_lp ?= $(BUILD)/lp/route
+VIEWS_RULES_lp ?= $(BUILD)/kit_update
 # A database whose folder has no final.odb yet is left out unless VIEWS names it.
-VIEWS ?= $(foreach name,frozen eco metal,$(if $(wildcard $(VIEWS_DATABASE_$(name))/final.odb),$(name)))
+VIEWS ?= $(foreach name,frozen eco metal lp,$(if $(wildcard $(VIEWS_DATABASE_$(name))/final.odb),$(name)))
 
 # Typical corner, for the views only, from the same folders as the slow corner's Liberty
 export LIB_TYP := $(subst slow_1p08V_125C,typ_1p20V_25C,$(LIB_SLOW))
@@ -112,8 +114,8 @@ check-views-$(1): views-$(1)
 	    $(VIEWS_CHECK_OPTIONS)
 endef
 
-$(foreach name,frozen eco metal,$(eval $(call VIEWS_OF,$(name))))
-$(foreach name,frozen eco metal,$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+$(foreach name,frozen eco metal lp,$(eval $(call VIEWS_OF,$(name))))
+$(foreach name,frozen eco metal lp,$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
     $(eval $(call VIEWS_MODEL,$(name),$(mode),$(corner))))))
 
 # The check must fail on a copy of the frozen views with a pin and a corner taken out

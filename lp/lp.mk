@@ -56,10 +56,17 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL="$(sort $(wildcard $(
           LIB_SLOW=$(LP_LIB_SLOW) LIB_FAST=$(LP_LIB_FAST) \
           KIT_RC_DIR=$(KIT_UPDATE_DIR) KIT_RC_SOURCE=kit_update KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) \
           SYNTH_DONT_USE="$(SYNTH_DONT_USE) $(shell cat $(KIT_UPDATE_DIR)/dont_use.txt)" \
-          PLACED_STAGE=spares
+          PLACED_STAGE=spares ROUTE_LAYER_ADJUSTMENT="$(LP_ROUTE_LAYER_ADJUSTMENT)" \
+          PINS_SCRIPT=lp/pins.tcl PINS_REFERENCE=$(FLOW_DIR)/pins.def
+
+# Global route
+# After the timing repair on the routes, three gcell edges at the mouth of the rx2 and rx3
+# pin channel stayed a track over their adjusted capacity with free tracks left; the
+# frozen flow's 5% reserve on Metal3 to Metal5 is left out for the derivative.
+LP_ROUTE_LAYER_ADJUSTMENT := Metal2=0.15 Metal3=0.0 Metal4=0.0 Metal5=0.0
 
 # Any stage of the flow on the derivative: make lp-synth, lp-detail_place, lp-finish ...
-lp-%: lp-source lp-lib FORCE
+lp-%: lp-source lp-lib $(FLOW_DIR)/pins.odb FORCE
 	@$(LP_MAKE) $*
 
 # Spare clusters, placed with the design before the clock tree
@@ -69,3 +76,55 @@ LP_SPARE_SETTINGS := $(SPARE_SETTINGS) SPARE_STRIP_PITCH
 $(FLOW_DIR)/spares.odb: $(FLOW_DIR)/detail_place.odb FORCE
 	@$(STAGE) $(FLOW_DIR)/spares "$< lp/spares.tcl eco/spares.tcl eco/banned_cells.tcl $(FLOW_COMMON)" \
 	 "$(KIT_SETTINGS) $(LP_SPARE_SETTINGS)" $(RUN_PNR) lp/spares.tcl
+
+# Checks of the derivative's layout
+LP_ROUTE := $(LP_DIR)/route
+LP_FLOW := $(LP_DIR)/flow
+
+.PHONY: lp-check-final test-lp-check-spares lp-check-banned lp-four-state-netlist lp-power-sources \
+        lp-same-floorplan lp-layout-check
+
+# Scan targets and outline, with the spare flops held to their clocks and reset
+lp-check-final: lp-finish
+	CHECK_STAGE=final CHECK_DEF=$(LP_ROUTE)/final.def CHECK_ORDER=$(LP_FLOW)/scan_chains.order \
+	    CHECK_SPARE_CLOCKS="$(SPARE_CFG_CLUSTERS)" $(CHECK) scripts/check_floorplan.tcl
+
+# The spare rule must fail on a copy with a spare flop on a leaf behind a column gate
+test-lp-check-spares: lp-finish
+	@if CHECK_STAGE=final CHECK_DEF=$(LP_ROUTE)/final.def CHECK_ORDER=$(LP_FLOW)/scan_chains.order \
+	    CHECK_SPARE_CLOCKS="$(SPARE_CFG_CLUSTERS)" CHECK_EDIT=tests/cases/check_floorplan_bad_lp_spare.tcl \
+	    $(CHECK) scripts/check_floorplan.tcl > $(LP_ROUTE)/check_bad_spare.log 2>&1; then \
+	    echo "floorplan check passed a spare flop behind a clock gate"; exit 1; \
+	fi
+	@grep '^FAIL' $(LP_ROUTE)/check_bad_spare.log
+	@grep -q '^FAIL  1 spare flops off an ungated leaf .*spare_2_3_sdfrbp_0 behind the clock gate g_engine' \
+	    $(LP_ROUTE)/check_bad_spare.log || { echo "the spare flop did not fail on its gated leaf"; exit 1; }
+
+lp-check-banned: lp-finish
+	python3 scripts/check_banned.py $(KIT_UPDATE_DIR)/dont_use.txt $(LP_ROUTE)/final.v
+
+# Four-state reset run of the final netlist, every spare output included
+lp-four-state-netlist: lp-finish
+	bash tools/four_state_netlist.sh $(LP_ROUTE)/final.v
+
+# The derivative keeps colorado_fei's feed points, macro places and power grid.
+lp-power-sources: lp-finish
+	@python3 scripts/power_sources.py $(LP_ROUTE)/final.def $(LP_ROUTE)/power_sources.toml
+	@cmp -s $(LP_ROUTE)/power_sources.toml signoff/power_sources.toml || \
+	    { echo "signoff/power_sources.toml is not that of $(LP_ROUTE)/final.def"; exit 1; }
+
+lp-same-floorplan: lp-finish $(ROUTE_DIR)/final.odb
+	python3 scripts/same_floorplan.py $(ROUTE_DIR)/final.def $(LP_ROUTE)/final.def
+
+LP_LAYOUT_CHECKS := $(LAYOUT_CHECKS),frozen
+lp-layout-check: lp-gds
+	$(LP_SIGNOFF) --only $(LP_LAYOUT_CHECKS) --out $(BUILD)/signoff/lp_layout
+
+# Spare cells: counts, reach, and each spare flop's leaf and arrival
+.PHONY: lp-spare-report
+lp-spare-report: lp-finish
+	@FLOW_OUT=$(LP_ROUTE) KIT_RC_DIR=$(KIT_UPDATE_DIR) LIB_SLOW=$(LP_LIB_SLOW) LIB_FAST=$(LP_LIB_FAST) \
+	 SPARE_REPORT=$(LP_ROUTE)/reports/spares.rpt SPARE_NETS= \
+	 $(RUN_PNR) scripts/spare_report.tcl > $(LP_ROUTE)/spare_report.log 2>&1 || \
+	    { tail -n 20 $(LP_ROUTE)/spare_report.log; exit 1; }
+	@cat $(LP_ROUTE)/reports/spares.rpt

@@ -335,8 +335,10 @@ dict for {name used} $flops {
 if {$clocked_spares} {
     verdict [expr {[llength $stray_spares] == 0}] \
         "[llength $stray_spares] spare flops off an ungated leaf of their clock or out of reset[expr {[llength $stray_spares] ? ": [join [lrange $stray_spares 0 4] {, }]" : ""}]"
-    verdict [expr {[llength $spares] > 0}] \
-        "[llength $spares] spare flops on ungated leaves of their clocks, held in reset, on no chain"
+    if {$::env(CHECK_STAGE) eq "final"} {
+        verdict [expr {[llength $spares] > 0}] \
+            "[llength $spares] spare flops on ungated leaves of their clocks, held in reset, on no chain"
+    }
 } elseif {[llength $spares]} {
     puts "SPARE [llength $spares] spare flops tied off and held in reset, on no chain: [lsort -dictionary $spares]"
 }

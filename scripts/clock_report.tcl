@@ -81,4 +81,50 @@ foreach clock {clk cfg_clk} {
 }
 puts $report [join $advance_lines \n]
 puts $report ""
+
+# Clock gates
+# Each gate's registers are found through the buffers and inverters below its output;
+# insertion is the arrival at the gate's own clock pin.
+proc gate_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $cell]} {
+                foreach term [$inst getITerms] {
+                    if {[$term isOutputSignal]} {
+                        lappend nets [$term getNet]
+                    }
+                }
+            } elseif {[regexp {^sg13g2_s?df} $cell]} {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+set gate_lines {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *gcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    set insertion [arrival [get_pins $name/CLK]]
+    set arrivals [lmap pin [gate_sinks [[$inst findITerm GCLK] getNet]] {arrival $pin}]
+    lappend gate_lines [format "%-50s %8.3f %s" $name $insertion [spread $arrivals]]
+}
+if {[llength $gate_lines]} {
+    puts $report "Clock gates: insertion at the gate's clock pin, then its registers"
+    puts $report [format "%-50s %8s %6s %8s %8s %8s %8s" gate insertion sinks min mean max skew]
+    puts $report [join [lsort -dictionary $gate_lines] \n]
+    puts $report ""
+}
 close $report

@@ -134,6 +134,36 @@ foreach clock {clk cfg_clk} {
     puts $report [format "%-8s registers' clock arrival, slow corner, late: %.3f to %.3f ns" $clock \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
+
+# Spare flops on the clock tree
+# Without a file of recorded nets, each spare flop is a sink of its own and is listed
+# with its leaf and its arrival against the registers' spread.
+if {$::env(SPARE_NETS) eq ""} {
+    puts $report ""
+    puts $report [format "%-10s %-8s %-30s %6s %9s" cluster clock "leaf net" loads "arr (ns)"]
+    set count 0
+    dict for {cluster cells} $clusters {
+        foreach cell $cells {
+            lassign $cell x y master name
+            if {![string match sg13g2_sdf* $master]} {
+                continue
+            }
+            set pin [[$block findInst $name] findITerm CLK]
+            set net [$pin getNet]
+            set clock [get_full_name [get_property [sta::db_to_sta_pin $pin] clocks]]
+            puts $report [format "%-10s %-8s %-30s %6d %9.3f" $cluster $clock [$net getName] \
+                [expr {[llength [$net getITerms]] - 1}] [arrival $pin]]
+            incr count
+        }
+    }
+    if {$count != [dict size $clusters]} {
+        error "$count spare flops for [dict size $clusters] spare clusters"
+    }
+    close $report
+    puts "spare report: $::env(SPARE_REPORT)"
+    exit
+}
+
 puts $report ""
 puts $report [format "%-10s %-6s %-8s %-26s %6s %9s %9s" cluster kind clock net loads "arr (ns)" "dist (um)"]
 set recorded [open $::env(SPARE_NETS)]

@@ -1,10 +1,10 @@
-# The derivative with the grid cluster 0_0's spare flop moved to a leaf behind an engine's
+# The derivative with the grid cluster 2_3's spare flop moved to a leaf behind an engine's
 # column gate, which the spare rule must fail
 
 set block [ord::get_db_block]
-set spare [$block findInst spare_0_0_sdfrbp_0]
+set spare [$block findInst spare_2_3_sdfrbp_0]
 if {$spare eq "NULL"} {
-    error "spare_0_0_sdfrbp_0 is not in the design"
+    error "spare_2_3_sdfrbp_0 is not in the design"
 }
 
 set leaf ""
