@@ -211,14 +211,16 @@ layout-check: $(BUILD)/route/final.gds
 # (floorplan and scan targets, utilization and aspect, feed points, four-state reset
 # run, scan shift through every chain, equivalence of the final netlist), the command
 # itself in both modes at every corner, and then the same for the kit-update ECO
-# database (eco/eco.mk), and then for the metal-only change on it (eco/metal.mk). Run one
-# at a time: each command run takes about an hour.
+# database (eco/eco.mk), for the metal-only change on it (eco/metal.mk) and for the
+# low-power derivative (lp/lp.mk). Run one at a time: each command run takes about half
+# an hour.
 .PHONY: signoff
 signoff: finish final-timing gds picture check-floorplan check-final power-sources four-state scan-shift \
          equivalence
 	$(SIGNOFF) -D layout=$(BUILD)/route --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory eco-signoff SIGNOFF="$(SIGNOFF)"
 	$(MAKE) --no-print-directory metal-signoff SIGNOFF="$(SIGNOFF)"
+	$(MAKE) --no-print-directory lp-signoff SIGNOFF="$(SIGNOFF)"
 
 # A script of one's own with the flow's settings, to look into a stage:
 #   make run-tcl SCRIPT=file.tcl [STAGE_DIR=build/route]

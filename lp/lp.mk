@@ -7,7 +7,7 @@ LP_SRC := $(LP_DIR)/src
 LP_PATCH := lp/rtl.patch
 LP_FILES := $(sort $(shell find rtl tb model tests -type f ! -path '*/__pycache__/*' ! -name '*.pyc') \
             doc/interface.rst doc/specification.rst scripts/design_json.py tools/four_state.sh)
-LP_SIGNOFF := signoff run signoff/colorado_fei_lp.toml -j 8
+LP_SIGNOFF = $(subst colorado_fei.toml,colorado_fei_lp.toml,$(SIGNOFF))
 
 .PHONY: lp-source lp-model-test lp-unit-test lp-four-state lp-function-check
 
@@ -128,3 +128,25 @@ lp-spare-report: lp-finish
 	 $(RUN_PNR) scripts/spare_report.tcl > $(LP_ROUTE)/spare_report.log 2>&1 || \
 	    { tail -n 20 $(LP_ROUTE)/spare_report.log; exit 1; }
 	@cat $(LP_ROUTE)/reports/spares.rpt
+
+# The derivative's whole sign-off, after the released databases' (make signoff)
+.PHONY: lp-signoff
+lp-signoff: lp-gds lp-final-timing lp-check-floorplan lp-check-final lp-check-banned lp-power-sources \
+            lp-same-floorplan lp-four-state lp-four-state-netlist lp-scan-shift lp-equivalence
+	$(LP_SIGNOFF) --out $(BUILD)/signoff/lp_full
+
+# Power by unit and by kind from a sign-off run's per-instance table and activity, for
+# colorado_fei_eco (before) and the derivative (after). The check must fail on a cut row,
+# a wrong total and a cut activity line.
+.PHONY: power-report-eco power-report-lp test-power-report
+POWER_RUN_ECO ?= $(BUILD)/signoff/eco_full
+POWER_RUN_LP ?= $(BUILD)/signoff/lp_full
+
+power-report-eco:
+	python3 scripts/power_report.py $(POWER_RUN_ECO) $(ECO_DIR)/final.v --out $(POWER_RUN_ECO)/power_by_unit.rst
+
+power-report-lp:
+	python3 scripts/power_report.py $(POWER_RUN_LP) $(LP_ROUTE)/final.v --out $(POWER_RUN_LP)/power_by_unit.rst
+
+test-power-report:
+	TMPDIR=$(CURDIR)/$(BUILD) bash tests/cases/power_report_bad.sh $(POWER_RUN_LP) $(LP_ROUTE)/final.v
