@@ -41,6 +41,10 @@ parameters=()
 for ((index = 0; index < ${#words[@]}; index += 2)); do
     parameters+=(-G "${words[index]}=${words[index + 1]}")
 done
+# The checker runs in its own folder, so a Liberty named from the project's root is
+# given by its full path.
+LIB_SLOW=$(realpath "$LIB_SLOW")
+MACRO_LIBS_SLOW=$(realpath $MACRO_LIBS_SLOW | paste -sd' ' -)
 libraries=()
 for library in $LIB_SLOW $MACRO_LIBS_SLOW; do
     libraries+=(--lib "$library")
