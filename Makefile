@@ -149,7 +149,10 @@ CHECK_STEPS := model-test unit-test function-check four-state report check-floor
                test-scan-shift kit-eco test-banned eco-equivalence spare-report eco-check-final \
                test-check-spares eco-four-state test-eco-four-state metal-model-test metal-unit-test metal-four-state \
                metal-function-check metal-route metal-gds metal-check-banned metal-equivalence metal-scan \
-               metal-four-state-netlist test-metal-diode
+               metal-four-state-netlist test-metal-diode check-released test-check-released \
+               lp-unit-test lp-gate-test test-lp-gate lp-four-state lp-function-check lp-check-floorplan \
+               lp-gds lp-final-timing lp-check-final test-lp-check-spares lp-check-banned lp-same-floorplan \
+               lp-power-sources lp-four-state-netlist lp-equivalence lp-scan-shift lp-spare-report lp-layout-check
 
 # make stops at the first step that fails, so reaching the end means every step passed.
 check: $(CHECK_STEPS)

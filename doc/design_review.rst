@@ -311,3 +311,160 @@ runs/metal_1.rst (the metal-only change).
        check fails on the change without a diode. No real antenna miss was
        made: the test starts the repair from its net list, not from a
        failing antenna check.
+
+Release 1.2
+-----------
+
+Release 1.2 adds a low-power derivative, colorado_fei_lp (specification,
+"Release 1.2: a low-power derivative"). The plan of the release was reviewed
+for R14 to R17. The specification's own plan then had one independent
+reading, apart from its writing, against the released RTL, the power table of
+colorado_fei_eco and the derivative's patch; W1 onwards are what that reading
+found. The runs named here are recorded in runs/lp_1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R14
+     - Power estimate. A dead column's flops toggle no data and save only
+       their clock: about 0.022 pJ internal and 0.004 pJ of pin a cycle at
+       typical, so 5,000 flops give about 21 mW and their leaves about 8 mW.
+       From 203.3 mW that reaches about 174 mW, over the 170 mW goal.
+     - high
+     - The estimate is derived again from the Liberty and the per-unit
+       report, and five groups of registers outside the engines get clock
+       gates, each with its figure from the report. The timer charges a
+       held flop both clock edges (0.0214 pJ a cycle with data steady), and
+       the report's register clock pins come to 109.3 of the 203.3 mW.
+     - make power-report-eco and power-report-lp (scripts/power_report.py)
+       on the release run of colorado_fei_eco and the derivative's sign-off
+       run: by unit and by kind, before and after; the sign-off goals check
+       on power_mw.
+   * - R15
+     - Gate enable in the first normalize cycle. "Open while the step
+       counter is at most j" opens columns 0 to 29 there, where the ring
+       stands still, and row 1's coefficients are lost.
+     - high
+     - Column j's enable is the ring enable (a row load, or a solve cycle
+       other than the first normalize cycle) and live bit j; the right-hand
+       column keeps the ring gate.
+     - The engine's gate bench (make lp-gate-test) compares every gate's
+       enable with its own count cycle by cycle, and fails on a gate that
+       opens in the first normalize cycle (make test-lp-gate); the locked
+       bench on the derivative with the released throughput figures.
+   * - R16
+     - Starting utilization. In release 1.0's outline the kit update's
+       drive-2 NAND and NOR cells were expected to start the derivative
+       near 67.3%, outside the floorplan check's 66 +/- 1 rule.
+     - medium
+     - The outline stays release 1.0's. The check keeps its rule and
+       reports the figure.
+     - make lp-check-floorplan: 66.6% at the start (the gates remove hold
+       multiplexers, and synthesis with the small NAND and NOR cells barred
+       gives fewer cells); the die_area goal at sign-off.
+   * - R17
+     - CI time. A fourth flow and its checks could take CI to 150 to 160
+       minutes against a limit of 180.
+     - medium
+     - CI must end within 150 minutes of its own time, and the README says
+       what it runs for each database.
+     - CI's own time in the release record.
+   * - W1
+     - The grid leaves cells beyond 300 um from any spare: 219 logic cells,
+       52 of them in the strip west of the receive SRAMs, where it opens at
+       the back channels (y near 461 and 896 um, 501 and 505 um from the
+       nearest spare cell and flop).
+     - high
+     - Six clusters packed into the blocked outer ends of the channels that
+       open onto the strips (spare_rx45w, spare_rx34w, spare_rx12w and
+       spare_rx01w on the west, spare_tx23e and spare_tx01e on the east).
+     - make lp-spare-report: the largest distance from a logic cell to a
+       cluster and to a spare flop (runs/lp_1.rst).
+   * - W2
+     - The placement stages estimated wires with the platform's RC, so the
+       raised capacitance was read only from the clock tree on.
+     - medium
+     - The derivative's placement reads the platform's RC with the Metal1 to
+       Metal5 and wire capacitance times 1.288, as the slow rules raise it
+       (PLACE_RC, lp/place_rc.awk).
+     - The derivative's placement logs; its slack at placement against
+       after the tree (runs/lp_1.rst).
+   * - W3
+     - Setup margin: the first layout read +0.027 ns at the slow corner on
+       the factor select (g_engine[0].u_engine.column[3] to factor[7]),
+       against +0.204 ns for colorado_fei_eco, which leaves no room for a
+       spare fix on that path.
+     - medium
+     - Listed. The target (0 ns) is met; a one-hot step register ahead of
+       the factor select would buy margin and is not made.
+     - The sign-off slack check (runs/lp_1.rst).
+   * - W4
+     - CI did not run the derivative.
+     - medium
+     - make check runs its flow to GDS and final timing, its unit, gate,
+       function, four-state, floorplan, banned-cell, feed-point, floorplan
+       identity, spare, equivalence and scan checks and the sign-off
+       command's layout checks.
+     - CI's own time (runs/lp_1.rst).
+   * - W5
+     - Drop-in: the clock insertion delay grows (registers on port paths
+       2.215 against 1.971 ns at the slow corner, 0.889 against 0.816 ns at
+       the fast one), which the block's own sign-off does not see, since
+       the port budgets follow the tree.
+     - medium
+     - The integration notes give the derivative's insertion delay beside
+       colorado_fei_eco's, and its timing views carry it.
+     - make clock-report for the derivative; the views check.
+   * - W6
+     - Mutants that only keep a gate open longer (enable without live, a 1
+       shifted into the thermometer, the shift a cycle off, live reloaded
+       every cycle) pass the locked bench and a lockstep run against the
+       released engine, and the mutant prover cannot settle them.
+     - medium
+     - The gate bench checks every gate's enable in every cycle.
+     - make lp-gate-test; make test-lp-gate fails on a gate left open a
+       step late, whose solutions stay right.
+   * - W7
+     - The plan's power derivation used the Liberty's single-state clock
+       energy, which the timer charges twice, and the FIFO gate's duty was
+       taken as under 2% where push is high 33% of the time.
+     - medium
+     - The specification derives each saving from the report's clock-pin
+       figure and the enables' duty.
+     - The per-unit report before and after (runs/lp_1.rst).
+   * - W8
+     - The derivative's global route takes a smaller reserve than the
+       frozen flow's (5% on Metal2, none above), at the same spots where a
+       metal fix would need room.
+     - low
+     - Listed; no metal-only change has been made on the derivative.
+     - None.
+   * - W9
+     - Column 29's gate saves nothing, since live bit 29 clears only at the
+       end of the solve.
+     - low
+     - Kept, so that every column is built alike; it costs two gate cells.
+     - The edge count in the specification.
+   * - W10
+     - The FIFO's one gate clocks all eight entries on every push.
+     - low
+     - Kept; a gate for each entry would save about 0.6 mW more.
+     - None.
+   * - W11
+     - Power is given only on the workload; idle and all-engines-busy
+       figures are not.
+     - low
+     - Listed in the integration notes.
+     - None.
+   * - W12
+     - The first function run of the derivative failed its design check,
+       since the copy lacked the specification.
+     - low
+     - The copy takes the specification too.
+     - make lp-function-check.

@@ -645,25 +645,26 @@ Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's per-instance power table of colorado_fei_eco's
-release run, charged to units by scripts/power_report.py, gives the figures
-below (mW at the typical corner, on the workload's own activity).
+release run, charged to units and kinds by scripts/power_report.py (make
+power-report-eco), gives the figures below (mW at the typical corner, on the
+workload's own activity).
 
-===============================  ======  ===========================================
+===============================  ======  ==============================================
 part                             mW      note
-===============================  ======  ===========================================
-engines' ring registers          94.0    17,980 flops, clocked 56% of the run
-clock tree buffers               43.0    4,158 buffers; the leaves drive 2.9 fF a flop
-other registers                  39.0    7,621 flops outside the engines
+===============================  ======  ==============================================
+engines' ring registers          94.3    17,980 flops; 69.0 mW of it is their clock pins
+clock tree                       43.9    23.7 mW of it in the two rings' subtrees
+other registers                  44.5    9,075 flops
 combinational cells              17.2
 SRAMs                            3.4
-===============================  ======  ===========================================
+===============================  ======  ==============================================
 
-A ring flop costs 0.0214 pJ of internal energy for a clock cycle with its
-data steady (sg13g2_sdfrbpq_1 at typical, 0.0107 pJ on each edge at 0.1 ns of
-clock slew), and its leaf buffer 4.1 fJ more to swing its 2.9 fF clock pin at
-1.2 V. The table charges the ring's flops 0.045 pJ for each cycle that they
-are clocked, so about half of a ring flop's energy follows its data and half
-its clock.
+Register clock pins take 109.3 mW in all, register data 29.5 mW. The timer
+charges an sg13g2_sdfrbpq_1 0.0437 pJ for a clock cycle with its data steady,
+both the Liberty's unconditional clock table and its table for the state
+at hand (0.0107 to 0.0109 pJ an edge each at typical), so a flop that is
+clocked to no purpose costs 7.0 uW at 160 MHz, and its leaf buffer 4.1 fJ a
+cycle more to swing its 2.9 fF clock pin at 1.2 V.
 
 Column gates in the engines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -684,49 +685,51 @@ a gate that opened there would shift 29 columns and leave the others, which
 loses row 1. A dead column holds the zeros that its step left (the old pivot
 row, which holds the one, joins the ring after the gate has shut), so the
 pivot row's dead columns stay zero as in release 1.0. scan_en opens every
-gate, as it opens the present ones.
+gate, as it opens the present ones. Column 29 goes dead only when the solve
+ends, so its gate saves nothing; it stays, so that every column is built the
+same way.
 
 Per solve, a column j < 30 is clocked for the 30 load cycles and then for
-30 (j + 1) - 1 solve cycles, against 929 before. Over the 31 columns this
-takes away 45% of the ring's clock edges. On the table's figures the saving
-lies between the Liberty's clock energy alone (0.0214 pJ for each edge taken
-away, 16 mW) and the table's whole per-cycle energy of a ring flop
-(0.045 pJ, 42 mW), plus the ring leaves' share of the clock tree's 30 mW of
-leaf buffers, 45% of about 20 mW, 9 mW. The expected saving is 25 to 50 mW.
+30 (j + 1) - 1 solve cycles, against 929 before, which takes away 45.3% of
+the ring's clock edges (15,749 of 28,799 column edges a solve are left).
+Charged at the table's clock-pin figure, the rings save 45.3% of 69.0 mW,
+31 mW, and their subtrees 45% of 23.7 mW, 11 mW: 42 mW in all.
 
 Clock gates outside the engines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Five groups of registers outside the engines share one load enable and are
-clocked every cycle while holding their value through almost all of the
-workload (the data output changes on under 1.2% of the clock edges). Each
-takes one gate of its own in place of its hold multiplexers; the select
-between the group's entries stays.
+Five groups of registers outside the engines share one load enable, are
+clocked every cycle and hold their value through almost all of the workload
+(their outputs change on 0.02 or fewer of the clock cycles). Each takes one
+gate of its own in place of its hold multiplexers; the select between the
+group's entries stays.
 
-========================================  =====  =====  ============================  ==================
-group                                     flops  mW     enable                        Q changes a clock
-========================================  =====  =====  ============================  ==================
-u_selector.u_map exponents and powers     620    3.51   taken                         0.010
-u_injector stage_index_q and stage_value  600    3.46   a fetched record is written   0.0004
-u_stream_out fifo data, start and end     400    2.15   push                          0.0095
-u_selector.u_builder row                  310    2.02   start or advance              0.0092
-u_control request_q                       294    1.91   register_valid                0.0000
-========================================  =====  =====  ============================  ==================
+========================================  =====  =====  ============================  ===========
+group                                     flops  mW     enable                        enable high
+========================================  =====  =====  ============================  ===========
+u_selector.u_map exponents and powers     620    3.51   taken                         6%
+u_injector stage_index_q and stage_value  600    3.46   a fetched record is written   under 1%
+u_stream_out fifo data, start and end     400    2.15   push                          33%
+u_selector.u_builder row                  310    2.02   start or advance              under 5%
+u_control request_q                       294    1.91   register_valid                under 1%
+========================================  =====  =====  ============================  ===========
 
-Together they hold 2,224 flops and 13.1 mW. With the clock stopped on over
-98% of the edges, each saves its clock energy (0.0214 pJ and 4.1 fJ of pin
-an edge, 4.1 uW a flop at 160 MHz), about 9 mW for the five, and its leaves'
-buffers about 3 mW more. The other groups that hold (redraw_state, 192 flops,
-1.0 mW, and about 60 smaller ones under 0.7 mW each) are left as they are,
-because a gate of 31 um2 and its enable path buy too little there.
+Together they hold 2,224 flops and 13.1 mW. With their clock pins stopped in
+the cycles in which the enable is low (7.0 uW a flop), the five save about
+10 mW, and their leaves about 2 mW more. The FIFO's one gate clocks all
+eight entries on every push; a gate for each entry would save about 0.6 mW
+more, for seven more gates. The other groups that hold (redraw_state, 192
+flops, 1.0 mW; u_regs.count, 96 flops, 0.6 mW; and smaller ones) are left as
+they are, because a gate and its enable path buy too little there.
 
 Expected power
 ~~~~~~~~~~~~~~
 
-From 203.3 mW, the column gates take 25 to 50 mW and the other five gates
-about 12 mW; the 62 new gate cells add under 0.5 mW, and the 60 spare flops,
-now clock sinks, about 0.3 mW. The derivative should read 140 to 166 mW
-against the goal of 170 mW.
+From 203.3 mW, the column gates take about 42 mW and the other five gates
+about 12 mW; the 65 new gate cells and the 66 spare flops, now clock sinks,
+add under 1 mW. The derivative should read about 150 mW against the goal of
+170 mW. Idle and all-engines-busy figures are not part of the goal and were
+not measured.
 
 The derivative's RTL
 ~~~~~~~~~~~~~~~~~~~~
@@ -762,8 +765,10 @@ Implementation
 
 The derivative is built from synthesis on with the updated kit: a copy of the
 cell Liberty marks the four banned cells dont_use, so neither synthesis nor
-any repair uses them, and every stage from the clock tree on reads the kit
-update's layer RC and extraction rules. Floorplan, pins, power grid and scan
+any repair uses them. The placement stages estimate wires with the platform's
+layer and wire RC with the capacitance raised as the slow rules raise it
+(x 1.288), and every stage from the clock tree on reads the kit update's layer
+RC and extraction rules by corner. Floorplan, pins, power grid and scan
 are the frozen flow's, so the outline, macro places, pins and their order and
 the grid are colorado_fei's. The starting utilization is measured against
 66% as for release 1.0; the drive-2 NAND and NOR cells of the updated kit add
@@ -771,7 +776,14 @@ area and the gates remove hold multiplexers.
 
 The spare clusters of release 1.1 are placed after detailed placement and
 ahead of the clock tree, with the same mix and names, on the same grid and
-channels, so that the clock tree takes their flops as sinks. Each spare flop
+channels, so that the clock tree takes their flops as sinks. Cells also
+gather in the strips between the core's sides and the SRAM columns where a
+channel between two SRAMs opens onto the strip, out of the grid's reach and
+in openings that are full. Six more clusters are therefore packed into the
+blocked outer ends of those channels: spare_rx45w, spare_rx34w, spare_rx12w
+and spare_rx01w at the west ends of the receive pin and back channels, and
+spare_tx23e and spare_tx01e at the east ends of the send pin channels. The
+derivative holds 66 clusters and 1,386 spare cells. Each spare flop
 is clocked from an ungated leaf of its own clock (cfg_clk in the register
 port's cluster, clk elsewhere) and held in reset, with D, the scan inputs and
 RESET_B tied low, so a fix that takes it rewires only data and reset. The

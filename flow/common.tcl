@@ -30,7 +30,13 @@ proc read_constraints {{modes ""}} {
             define_scene $mode -mode $mode -liberty $libraries
         }
     }
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    # A flow on the updated kit estimates wires before the clock tree with PLACE_RC, the
+    # platform's RC with the capacitance that the slow corner's rules give.
+    if {[info exists ::env(PLACE_RC)]} {
+        source $::env(PLACE_RC)
+    } else {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+    }
 }
 
 proc set_layers {} {

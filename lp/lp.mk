@@ -52,26 +52,48 @@ $(LP_LIB_DIR)/lib.hash: $(KIT_UPDATE_DIR)/trace.txt FORCE
 	 $(SHELL) -ec 'python3 scripts/lib_dont_use.py $(LIB_SLOW) $(KIT_UPDATE_DIR)/dont_use.txt $(LP_LIB_SLOW); \
 	 python3 scripts/lib_dont_use.py $(LIB_FAST) $(KIT_UPDATE_DIR)/dont_use.txt $(LP_LIB_FAST)'
 
+# Placement reads the platform's layer and wire RC with the capacitance on Metal1 to Metal5
+# scaled as the kit update's slow rules scale it (x 1.12 for the corner, x 1.15 for the
+# update), so that the stages before the clock tree see the raised capacitance too.
+LP_PLACE_RC := $(LP_LIB_DIR)/place_rc.tcl
+LP_PLACE_FACTOR := $(shell echo "$(subst slow=,,$(filter slow=%,$(RC_CORNERS))) * $(KIT_UPDATE_FACTOR)" | bc -l)
+
+$(LP_LIB_DIR)/place_rc.hash: $(PLATFORM_DIR)/setRC.tcl FORCE
+	@mkdir -p $(LP_LIB_DIR)
+	@$(STAGE) $(LP_LIB_DIR)/place_rc "$(PLATFORM_DIR)/setRC.tcl" "LP_PLACE_FACTOR" \
+	 $(SHELL) -ec 'awk -v factor=$(LP_PLACE_FACTOR) -f lp/place_rc.awk $(PLATFORM_DIR)/setRC.tcl > $(LP_PLACE_RC); \
+	 [ $$(grep -c "^set_.*-capacitance" $(LP_PLACE_RC)) -eq 7 ]'
+
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL="$(sort $(wildcard $(LP_SRC)/rtl/*.sv))" \
+          PLACE_RC=$(LP_PLACE_RC) \
           LIB_SLOW=$(LP_LIB_SLOW) LIB_FAST=$(LP_LIB_FAST) \
           KIT_RC_DIR=$(KIT_UPDATE_DIR) KIT_RC_SOURCE=kit_update KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) \
           SYNTH_DONT_USE="$(SYNTH_DONT_USE) $(shell cat $(KIT_UPDATE_DIR)/dont_use.txt)" \
           PLACED_STAGE=spares ROUTE_LAYER_ADJUSTMENT="$(LP_ROUTE_LAYER_ADJUSTMENT)" \
-          PINS_SCRIPT=lp/pins.tcl PINS_REFERENCE=$(FLOW_DIR)/pins.def
+          PINS_SCRIPT=lp/pins.tcl PINS_REFERENCE=$(FLOW_DIR)/pins.def EQUIV_RUN=lp
 
 # Global route
-# After the timing repair on the routes, three gcell edges at the mouth of the rx2 and rx3
-# pin channel stayed a track over their adjusted capacity with free tracks left; the
-# frozen flow's 5% reserve on Metal3 to Metal5 is left out for the derivative.
-LP_ROUTE_LAYER_ADJUSTMENT := Metal2=0.15 Metal3=0.0 Metal4=0.0 Metal5=0.0
+# One to three gcell edges at the mouth of the rx2 and rx3 pin channel, or in the strip
+# west of rx1 and rx2, stayed a track over their adjusted capacity with free tracks left,
+# after the timing repair or before it, with the frozen flow's reserve and with 10% on
+# Metal2. The derivative keeps the platform's 5% on Metal2 and none above.
+LP_ROUTE_LAYER_ADJUSTMENT := Metal2=0.05 Metal3=0.0 Metal4=0.0 Metal5=0.0
 
 # Any stage of the flow on the derivative: make lp-synth, lp-detail_place, lp-finish ...
-lp-%: lp-source lp-lib $(FLOW_DIR)/pins.odb FORCE
+lp-%: lp-source lp-lib $(LP_LIB_DIR)/place_rc.hash $(FLOW_DIR)/pins.odb FORCE
 	@$(LP_MAKE) $*
 
 # Spare clusters, placed with the design before the clock tree
-SPARE_STRIP_PITCH := 260
-LP_SPARE_SETTINGS := $(SPARE_SETTINGS) SPARE_STRIP_PITCH
+# and at the outer end of each channel that opens onto the strip beside an SRAM column:
+# the receive pin and back channels on the west, the send pin channels on the east (name,
+# lower and upper SRAM)
+export SPARE_STRIP_PAIRS := rx45w u_slots.u_rx5.u_macro u_slots.u_rx4.u_macro \
+                            rx34w u_slots.u_rx4.u_macro u_slots.u_rx3.u_macro \
+                            rx12w u_slots.u_rx2.u_macro u_slots.u_rx1.u_macro \
+                            rx01w u_slots.u_rx1.u_macro u_slots.u_rx0.u_macro \
+                            tx23e u_slots.u_tx3.u_macro u_slots.u_tx2.u_macro \
+                            tx01e u_slots.u_tx1.u_macro u_slots.u_tx0.u_macro
+LP_SPARE_SETTINGS := $(SPARE_SETTINGS) SPARE_STRIP_PAIRS
 
 $(FLOW_DIR)/spares.odb: $(FLOW_DIR)/detail_place.odb FORCE
 	@$(STAGE) $(FLOW_DIR)/spares "$< lp/spares.tcl eco/spares.tcl eco/banned_cells.tcl $(FLOW_COMMON)" \
@@ -150,3 +172,4 @@ power-report-lp:
 
 test-power-report:
 	TMPDIR=$(CURDIR)/$(BUILD) bash tests/cases/power_report_bad.sh $(POWER_RUN_LP) $(LP_ROUTE)/final.v
+include lp/gates.mk

@@ -10,7 +10,7 @@ set reference [open $::env(PINS_REFERENCE)]
 set text [read $reference]
 close $reference
 set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
-set pins [regexp -all -inline \
+set pins [regexp -all -inline -- \
     {- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} \
     $section]
 if {[llength $pins] == 0} {

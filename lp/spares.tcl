@@ -6,7 +6,34 @@ source eco/spares.tcl
 load_stage detail_place
 
 set block [ord::get_db_block]
+set core [$block getCoreArea]
 set clusters [place_spares]
+
+# Strip clusters
+# Cells gather in the strip between the core's side and an SRAM column where it opens at
+# a channel between two SRAMs, out of the grid's reach, and the openings themselves are
+# full. Each such cluster is packed into the channel's blocked end beside the opening, as
+# the pin-channel clusters are packed into their channels' middles.
+set strip_clusters {}
+foreach {name lower upper} $::env(SPARE_STRIP_PAIRS) {
+    set low [[$block findInst $lower] getBBox]
+    set high [[$block findInst $upper] getBBox]
+    set inset [expr {[lindex $::env(MACRO_PLACE_HALO) 0] + 12}]
+    if {[$low xMin] - [$core xMin] < [$core xMax] - [$low xMax]} {
+        set x [expr {[microns [$low xMin]] + $inset}]
+    } else {
+        set x [expr {[microns [$low xMax]] - $inset}]
+    }
+    set y [expr {([microns [$low yMax]] + [microns [$high yMin]]) / 2}]
+    set cells [spare_cluster spare_$name]
+    spare_pack $cells $x $y
+    foreach inst $cells {
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+    }
+    lappend strip_clusters [list $name $x $y $cells]
+}
+lappend clusters {*}$strip_clusters
 
 # Spare flops as clock sinks
 # Each flop leaves its tie on CLK for its clock's port net, so that the tree builder

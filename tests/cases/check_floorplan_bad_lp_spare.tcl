@@ -9,7 +9,7 @@ if {$spare eq "NULL"} {
 
 set leaf ""
 foreach inst [$block getInsts] {
-    if {[string match {g_engine\[0\].u_engine.g_ring_column\[3\].rows*} [$inst getName]]} {
+    if {[string match {g_engine\[0\].u_engine.g_ring_column\[3\].rows*} [string map {\\ {}} [$inst getName]]]} {
         set leaf [[$inst findITerm CLK] getNet]
         break
     }
