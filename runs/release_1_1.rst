@@ -101,8 +101,13 @@ The ECO database's [frozen] table starts at the frozen database and names
 the spares under except. Against the frozen database, the ECO database
 holds 1,389 new instances that are not fill: the 1,260 spares and the
 repair's 129 buffers (sg13g2_buf_1), counted from the two instance lists
-that the check wrote. The check reports 1,269 added cells; it does not
-list them, and the difference of 120 is not traced here. The metal database's [frozen] table starts at the
+that the check wrote. The check reports 1,269 added cells, which is those
+1,389 less the clusters' 120 spare diodes (sg13g2_antennanp). The diodes are
+in the check's own instance lists of the final layout (frozen/final.txt and
+frozen/final.v of the run folder) and placed (placed_cells counts them), but
+not among the added cells; sg13g2_antennanp is the one new master whose LEF
+class is CORE ANTENNACELL, as fill is CORE SPACER, so the command counts
+diodes apart from logic. The metal database's [frozen] table starts at the
 ECO database's final layout and keeps ports, pins, pin order, outline,
 base_layers and clock_tree: no cell was added, removed, resized or moved,
 and 9 nets were routed again. The size check counts logic cells in the
@@ -131,6 +136,18 @@ frozen (build/route)  103e24dfa09a5f56a879cf2ff6f1eb2e
 ECO (build/eco)       94eb3606e7c28c7707ce88cb2029d005
 metal (build/metal)   d22aa5acecdd99e1518afa0d99d17009
 ====================  ================================
+
+Equivalence
+-----------
+
+Two checks compare each final netlist with its RTL. The project's own
+(``make equivalence``, ``eco-equivalence``, ``metal-equivalence``) ends
+EQUIVALENT only when its proof checker has accepted the certificate, and its
+log says so. The sign-off command's equiv check passed in every release run,
+but with the note that it is not a full proof: 33 to 35 of its 83,574
+compare points (Chien lane roots and key-equation discrepancies among them)
+rest on 20,000 random cycles. Where these records say that the command's
+check passed, that is what it showed.
 
 Not run by the sign-off command
 -------------------------------

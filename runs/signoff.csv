@@ -33,6 +33,23 @@ colorado_fei_eco,setup_slack_ns,0.203978
 colorado_fei_eco,synth_cells,98397
 colorado_fei_eco,timed_endpoints,111891
 colorado_fei_eco,wire_length_um,6.18161e+06
+colorado_fei_lp,bench_engines,2
+colorado_fei_lp,bench_flagged_interval,272
+colorado_fei_lp,bench_miscorrect_interval,465.5
+colorado_fei_lp,cell_area_um2,2.64054e+06
+colorado_fei_lp,core_area_um2,4.88581e+06
+colorado_fei_lp,die_area_um2,4.98325e+06
+colorado_fei_lp,excepted_endpoints,3874
+colorado_fei_lp,exceptions,14
+colorado_fei_lp,hold_slack_ns,0.075499
+colorado_fei_lp,max_delays_ns,6.25
+colorado_fei_lp,miscorrect_engine_cycles,931
+colorado_fei_lp,period_ns,6.25
+colorado_fei_lp,power_mw,149.573
+colorado_fei_lp,setup_slack_ns,0.224784
+colorado_fei_lp,synth_cells,97452
+colorado_fei_lp,timed_endpoints,112387
+colorado_fei_lp,wire_length_um,6.15501e+06
 colorado_fei_metal,bench_engines,2
 colorado_fei_metal,bench_flagged_interval,272
 colorado_fei_metal,bench_miscorrect_interval,465.5
