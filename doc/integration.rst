@@ -321,13 +321,53 @@ the pins, the base layers, the supply straps and the clock tree of the
 kit-update database, so its figures above hold. Its views are
 build/views/metal.
 
+Low-power derivative (release 1.2)
+----------------------------------
+
+colorado_fei_lp draws 149.6 mW on the workload at the typical corner,
+against 203.3 mW for colorado_fei_eco, and goes to the chip in its place
+(runs/lp_1.rst). It is a drop-in: the outline, the macro places, the pins
+and their order, the supply straps and the feed points are colorado_fei's,
+so the pin table, supplies and keep-outs above hold for it unchanged, and
+software sees release 1.0's registers (ENABLE resets to 1, CONFIG REVISION
+reads 0). What differs:
+
+* Netlist. A new implementation on the updated kit from synthesis on, with
+  no banned cell: 92,449 logic cells and 27,055 registers, and 65 more clock
+  gates (sg13g2_slgcp_1, held open by scan_en like the others). Each engine's
+  ring columns stop their clock once the solve is done with them, and five
+  register groups outside the engines are clocked only when they load.
+  Six diodes (eco_antenna_*) sit on in_desc port nets.
+* Timing models. The views are its own (build/views/lp). The clock tree is
+  new: the mean clk arrival at the registers is 1.946 ns at the slow corner
+  and 0.819 ns at the fast one, against 1.971 and 0.817 ns for
+  colorado_fei_eco, with 0.248 and 0.090 ns of spread; cfg_clk as before.
+  The port budgets follow the tree, as for the other databases.
+* Power. 149.6 mW on the workload (sign-off's figure), IR drop 0.126% on
+  VDD. Idle and all-engines-busy figures were not measured; with the engines
+  idle the column gates stay shut, so the difference to colorado_fei_eco
+  there is smaller.
+* Spares. 66 clusters and 1,386 cells of release 1.1's mix, six of them in
+  the outer ends of the channels beside the SRAM columns (spare_rx45w,
+  spare_rx34w, spare_rx12w, spare_rx01w, spare_tx23e, spare_tx01e), within
+  307 um of every logic cell. Each spare flop is already a sink of an
+  ungated clock leaf of its own clock and held in reset with D, SCD, SCE and
+  RESET_B tied low, so a fix that takes it rewires only its data and reset.
+
+It is signed off by signoff/colorado_fei_lp.toml with the locked
+colorado_fei_lp.limits.toml (the block's limits and the power goal of 170
+mW), the updated kit's corners and a [frozen] table that keeps
+colorado_fei's ports, pins, pin order and outline: SIGNOFF PASS with 30
+checks, setup +0.225 ns at the slow corner, hold +0.075 ns at the fast one.
+
 Views
 -----
 
 ``make views`` writes the views of each routed database into
 build/views/NAME. NAME is frozen for the committed flow's layout (build/route)
-eco for the kit-update ECO (build/eco) and metal for the metal-only change
-on it (build/metal), and a database is left out while
+eco for the kit-update ECO (build/eco), metal for the metal-only change
+on it (build/metal) and lp for the low-power derivative (build/lp/route),
+and a database is left out while
 its folder has no final.odb. ``make check-views`` holds every view to its
 database, and ``make test-views`` shows that check failing on a spoiled copy.
 
