@@ -200,11 +200,14 @@ synthesized cells                    98,397                  98,354
 ===================================  ======================  ======================
 
 The [frozen] check passed on all six kept items with 0 changes each: ports,
-pins, pin order, outline, base_layers and clock_tree. Equivalence of the
-final netlist with the patched RTL's synthesis passed (26,995 registers'
-next states, clocks and resets, 101 outputs, 2,488 macro inputs), and so did
-the bench, mutants (29 of 30, 18 of 20), coverage, DRC main rules, LVS,
-routing, antennas, electrical, clocks, crossings and the goals.
+pins, pin order, outline, base_layers and clock_tree. The command's
+equivalence check of the final netlist with the patched RTL's synthesis
+passed (26,995 registers' next states, clocks and resets, 101 outputs, 2,488
+macro inputs), with its note that a few dozen compare points rest on 20,000
+random cycles and not on a proof (33 to 35 of 83,574 in the release 1.1
+runs); the project's own check above ends with a checked proof. The
+bench, mutants (29 of 30, 18 of 20), coverage, DRC main rules, LVS,
+routing, antennas, electrical, clocks, crossings and the goals passed too.
 
 With the fixed bench, the command's bench and gate-level checks alone::
 
