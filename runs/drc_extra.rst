@@ -167,3 +167,11 @@ extra rules ran by itself on each layout with the settings of the release
 1.0 runs above (deep mode, 4 threads, lowest priority), both side by side
 with the tables and later runs, and each ended with every one of the 272
 rules reporting 0 errors ("Number of DRC errors for maximum rule set: 0").
+
+Low-power derivative
+--------------------
+
+On the derivative's layout (lp-1, runs/lp_1.rst), with its six ECO diodes on
+in_desc port nets, only the stricter antenna deck ran: 0 markers of 31
+rules, 24 minutes, 5.6 GB, one core, beside the release run. The deck of
+extra rules, the rule tables and density were not run on it.
