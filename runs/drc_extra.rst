@@ -172,6 +172,9 @@ Low-power derivative
 --------------------
 
 On the derivative's layout (lp-1, runs/lp_1.rst), with its six ECO diodes on
-in_desc port nets, only the stricter antenna deck ran: 0 markers of 31
-rules, 24 minutes, 5.6 GB, one core, beside the release run. The deck of
-extra rules, the rule tables and density were not run on it.
+in_desc port nets, two decks ran beside the release run at the lowest
+priority. The stricter antenna deck gave 0 markers of 31 rules (24 minutes,
+5.6 GB, one core). The rule tables (``--mp=3 --disable_extra_rules``, 49
+minutes) gave the same 8,704 metal1_pin_Offgrid markers inside the kit's
+SRAM cells as every earlier layout, and nothing else. The deck of extra
+rules and density were not run on it.
