@@ -374,7 +374,9 @@ found. The runs named here are recorded in runs/lp_1.rst.
      - medium
      - CI must end within 150 minutes of its own time, and the README says
        what it runs for each database.
-     - CI's own time in the release record.
+     - CI's own time in the release record: make check's 62 steps in 68
+       minutes in a clean clone of the release commit, beside the release
+       run (runs/release_1_2.rst).
    * - W1
      - The grid leaves cells beyond 300 um from any spare: 219 logic cells,
        52 of them in the strip west of the receive SRAMs, where it opens at
@@ -411,7 +413,7 @@ found. The runs named here are recorded in runs/lp_1.rst.
        function, four-state, floorplan, banned-cell, feed-point, floorplan
        identity, spare, equivalence and scan checks and the sign-off
        command's layout checks.
-     - CI's own time (runs/lp_1.rst).
+     - The clean-clone CI run of the release commit (runs/release_1_2.rst).
    * - W5
      - Drop-in: the clock insertion delay grows (registers on port paths
        2.215 against 1.971 ns at the slow corner, 0.889 against 0.816 ns at

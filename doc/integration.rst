@@ -457,3 +457,11 @@ behaviour (ENABLE resets to 1, CONFIG REVISION reads 0), and
 colorado_fei_metal is its metal revision with the behaviour of the section
 above, on the same base masks. The runs on each are in runs/spares_1.rst and
 runs/metal_1.rst.
+
+Release 1.2 is commit 356c9d1. All four databases were rebuilt from a fresh
+clone of it and judged there with the release bars (runs/release_1_2.rst):
+SIGNOFF PASS colorado_fei (30 checks), colorado_fei_eco (31),
+colorado_fei_metal (31) and colorado_fei_lp (31). The three released
+databases' final DEFs are those of release 1.1, byte for byte. The database
+that goes to the chip in this release is colorado_fei_lp; colorado_fei_eco
+and colorado_fei_metal stay available on the same outline and pins.

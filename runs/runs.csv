@@ -25,3 +25,7 @@ release-1-1,"release run from a fresh clone of 3a99cf1, frozen database",0.210,0
 release-1-1-eco,"release run from a fresh clone of 3a99cf1, ECO database with spares",0.204,0.00,0.077,,0,3468009,release_1_1.rst
 release-1-1-metal,"release run from a fresh clone of 3a99cf1, metal-only database",0.204,0.00,0.077,,0,3468009,release_1_1.rst
 lp-1,"colorado_fei_lp, whole sign-off in the working tree at 179f2ad (recorded)",0.225,0.00,0.075,0,0,3448019,lp_1.rst
+release-1-2,"release run from a fresh clone of 356c9d1, frozen database",0.210,0.00,0.067,,0,3394188,release_1_2.rst
+release-1-2-eco,"release run from a fresh clone of 356c9d1, ECO database with spares",0.204,0.00,0.077,,0,3468009,release_1_2.rst
+release-1-2-metal,"release run from a fresh clone of 356c9d1, metal-only database",0.204,0.00,0.077,,0,3468009,release_1_2.rst
+release-1-2-lp,"release run from a fresh clone of 356c9d1, low-power derivative",0.225,0.00,0.075,0,0,3448019,release_1_2.rst
