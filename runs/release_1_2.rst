@@ -20,16 +20,16 @@ and equivalence, and the release run of signoff/colorado_fei_lp.toml. It
 ended with exit 0 after 111 minutes (signoff 1.6d, 8 threads), beside a
 clean-clone CI run of the same commit that took the machine's other half.
 
-=======================================  ==============  ==========
-step                                     start (UTC)     time
-=======================================  ==============  ==========
-frozen database, synthesis to GDS        08:40           5 minutes
-own checks, release run, colorado_fei    08:45           22 minutes
-ECO database, release run                09:07           23 minutes
-metal change, release run                09:30           28 minutes
-derivative, synthesis to GDS             09:58           5 minutes
-own checks, release run, colorado_fei_lp 10:03           28 minutes
-=======================================  ==============  ==========
+==========================================  ==============  ==========
+step                                        start (UTC)     time
+==========================================  ==============  ==========
+frozen database, synthesis to GDS           08:40           5 minutes
+own checks, release run, colorado_fei       08:45           22 minutes
+ECO database, release run                   09:07           23 minutes
+metal change, release run                   09:30           28 minutes
+derivative, synthesis to GDS                09:58           5 minutes
+own checks, release run, colorado_fei_lp    10:03           28 minutes
+==========================================  ==============  ==========
 
 Verdicts
 --------
