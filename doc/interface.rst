@@ -8,36 +8,36 @@ behind them is in the Colorado-FEI specification.
 Ports
 -----
 
-=================  ===  ==========  ======  =========================================================
-port               dir  width       clock   meaning
-=================  ===  ==========  ======  =========================================================
-clk                in   1                   core clock, 160 MHz
-rst_n              in   1           async   core reset, active low
-cfg_clk            in   1                   register port clock, 50 MHz, asynchronous to clk
-cfg_rst_n          in   1           async   register port reset, active low
-in_valid           in   1           clk     input word valid
-in_ready           out  1           clk     the block takes the word
-in_data            in   48          clk     four entries, entry 0 in bits 11:0
-in_start           in   1           clk     first word of a frame
-in_end             in   1           clk     last word of a frame
-in_desc            in   32          clk     request descriptor, read on the start word
-out_valid          out  1           clk     output word valid
-out_ready          in   1           clk     the receiver takes the word
-out_data           out  48          clk     four entries, entry 0 in bits 11:0
-out_start          out  1           clk     first word of a frame
-out_end            out  1           clk     last word of a frame
-out_verdict        out  16          clk     verdict on the start word, zero on the others
-reg_req            in   1           cfg_clk register request
-reg_ack            out  1           cfg_clk register acknowledge
-reg_write          in   1           cfg_clk 1 for a write, 0 for a read
-reg_addr           in   8           cfg_clk byte address
-reg_wdata          in   32          cfg_clk write data
-reg_rdata          out  32          cfg_clk read data, valid while reg_ack is high
-scan_en            in   1           shift   scan shift enable, 0 in normal operation
-scan_mode          in   1           static  scan mode, 0 in normal operation
-scan_in            in   16          shift   scan chain inputs
-scan_out           out  16          shift   scan chain outputs
-=================  ===  ==========  ======  =========================================================
+=================  ===  ==========  =======  =========================================================
+port               dir  width       clock    meaning
+=================  ===  ==========  =======  =========================================================
+clk                in   1                    core clock, 160 MHz
+rst_n              in   1           async    core reset, active low
+cfg_clk            in   1                    register port clock, 50 MHz, asynchronous to clk
+cfg_rst_n          in   1           async    register port reset, active low
+in_valid           in   1           clk      input word valid
+in_ready           out  1           clk      the block takes the word
+in_data            in   48          clk      four entries, entry 0 in bits 11:0
+in_start           in   1           clk      first word of a frame
+in_end             in   1           clk      last word of a frame
+in_desc            in   32          clk      request descriptor, read on the start word
+out_valid          out  1           clk      output word valid
+out_ready          in   1           clk      the receiver takes the word
+out_data           out  48          clk      four entries, entry 0 in bits 11:0
+out_start          out  1           clk      first word of a frame
+out_end            out  1           clk      last word of a frame
+out_verdict        out  16          clk      verdict on the start word, zero on the others
+reg_req            in   1           cfg_clk  register request
+reg_ack            out  1           cfg_clk  register acknowledge
+reg_write          in   1           cfg_clk  1 for a write, 0 for a read
+reg_addr           in   8           cfg_clk  byte address
+reg_wdata          in   32          cfg_clk  write data
+reg_rdata          out  32          cfg_clk  read data, valid while reg_ack is high
+scan_en            in   1           shift    scan shift enable, 0 in normal operation
+scan_mode          in   1           static   scan mode, 0 in normal operation
+scan_in            in   16          shift    scan chain inputs
+scan_out           out  16          shift    scan chain outputs
+=================  ===  ==========  =======  =========================================================
 
 A word moves on a stream at a rising edge of clk where valid and ready are
 both high. A frame is exactly 136 words, with start on word 0 and end on word
@@ -61,8 +61,8 @@ bits     field        meaning
 Outside a frame, in_ready is high when the core is out of reset, ENABLE is 1
 and a receive slot is free. Inside a frame, in_ready stays high until the last
 word, except in a core reset. The source may lower in_valid between any two
-words, for any time. A frame is registered as a request when its last word is
-accepted.
+words, for any time, and a word that has not been taken may be withdrawn. A
+frame is registered as a request when its last word is accepted.
 
 Parity is checked on every entry. A frame with one or more bad parity bits is
 still served; its verdict has the parity-error flag and PARITY_ERRORS counts
@@ -71,15 +71,15 @@ it once. The input markers are ignored.
 Malformed frames are dropped. A dropped frame gives no output, makes no draw,
 and frees its receive slot. FRAME_ERRORS counts one for each of these events:
 
-=====================================================  ====================================================
-what arrives                                           outcome
-=====================================================  ====================================================
-a word without in_start while no frame is open         the word is accepted and discarded
-in_start on a word while a frame is open               the open frame is dropped; this word starts a new one
+======================================================  ====================================================
+what arrives                                            outcome
+======================================================  ====================================================
+a word without in_start while no frame is open          the word is accepted and discarded
+in_start on a word while a frame is open                the open frame is dropped; this word starts a new one
 in_end on a word other than 135 (in_start with it too)  the frame is dropped at that word
-word 135 without in_end                                the frame is dropped at that word
-a complete frame of class 3                            the frame is dropped at its last word
-=====================================================  ====================================================
+word 135 without in_end                                 the frame is dropped at that word
+a complete frame of class 3                             the frame is dropped at its last word
+======================================================  ====================================================
 
 A word with in_start that drops an open frame counts one event for the drop,
 and then starts a new frame whose own outcome follows from its own words. A
@@ -143,6 +143,16 @@ RO registers ignore writes. RC registers are 16-bit counters that saturate at
 unlisted addresses return zero and writes to them are ignored. Bits of a
 register that are not listed read as zero.
 
+REQUESTS counts a request at the third clk edge after its last word is
+accepted. FRAME_ERRORS counts a malformed-frame event at the first clk edge
+after the word that causes it, and a word that causes two events counts the
+second at the edge after that.
+
+A STATUS read at access edge A counts in bits 3:0 each request whose last word
+was accepted at edge A-3 or earlier and whose last output word was taken at
+edge A-1 or later. A read at the first or second edge after a frame's last word
+therefore sees neither the open frame (bit 8) nor its request.
+
 ENABLE takes effect between frames: a frame that is open when it is cleared
 completes, and requests in flight are still served.
 
@@ -167,10 +177,16 @@ counter write while it counts              The counter is cleared. An increment 
 CHECK_FORCE written during a check         The written value stands. A check evaluated at the same edge uses the old
                                            value to decide and does not decrement the new one.
 CHECK_FORCE read                           The number of forced disagreements that remain.
-ENABLE cleared inside a frame              The frame completes. No new frame starts until ENABLE is set again.
+ENABLE written                             The input port uses the new value from the second clk edge after the access
+                                           edge. A start word taken at the first edge after it still starts its frame
+                                           when ENABLE is cleared, and a waiting start word is taken at the second edge
+                                           when ENABLE is set.
+ENABLE cleared inside a frame              The frame completes, and a start word inside the open frame still starts its
+                                           new frame. Outside a frame no new frame starts until ENABLE is set again.
 in_valid low inside a frame                The block waits. Pass 1 starts only after the last word.
 out_ready low                              The word is held. The block goes on with older work until slots fill, then
-                                           in_ready falls once no receive slot is free.
+                                           in_ready falls once no receive slot is free. A receive slot is freed when
+                                           its request's last check ends, so up to ten requests can be in flight.
 register access during a core reset        The access waits, with reg_ack low, and is performed after the core leaves
                                            reset.
 rst_n while an access is in flight         If rst_n falls before the first cfg_clk edge after the access edge, the
@@ -189,12 +205,13 @@ Resets
 reset                  what it does alone
 =====================  ======================================================================================
 rst_n (core)           Clears every request, slot, engine, counter and register of the core to its reset value.
-                       in_ready and out_valid are low from the first clk edge of the reset until the core leaves
-                       it, 18 clk cycles after rst_n rises at the earliest. A frame that was being sent or
-                       received is lost, and the next frame must begin with in_start. The register port keeps
-                       its outer state. An access that arrives during the reset waits for its end, and one in
-                       flight is either performed again after the reset or acknowledged as usual, depending on
-                       whether its acknowledge was sampled before rst_n fell (see the table above).
+                       in_ready and out_valid fall with rst_n, so no word moves at any clk edge of the reset,
+                       and stay low until the core leaves it, 18 clk cycles after rst_n rises at the earliest.
+                       A frame that was being sent or received is lost, and the next frame must begin with
+                       in_start. The register port keeps its outer state. An access that arrives during the
+                       reset waits for its end, and one in flight is either performed again after the reset
+                       or acknowledged as usual, depending on whether its acknowledge was sampled before rst_n
+                       fell (see the table above).
 cfg_rst_n (register)   Clears the outer side: reg_ack is low and reg_req is ignored until the reset ends. The core
                        keeps running and streaming. An access in flight is either completed in the core with its
                        own address and data, or not performed. After the reset the outer side starts no access

@@ -155,7 +155,7 @@ A request is one well-formed input frame. It passes through these steps.
 3. Pass 1. The receive slot is read in an unbroken 136-cycle window into the
    decoder. If the decoder corrects the codeword, its corrections are written
    back into the receive slot by read-modify-write, and the slot holds the
-   corrected codeword until the request is done. If the decoder flags failure,
+   corrected codeword until its last check ends. If the decoder flags failure,
    the input is uncorrectable.
 4. Pass 2, the check. The injector reads the corrected codeword, adds the
    pattern, sets the marker on each injected entry, regenerates every parity
@@ -188,7 +188,8 @@ slots, six receive slots and one selector.
 * A send slot is taken when a request starts its first pass 2, and pass-2
   windows go in arrival order: no request starts a pass 2 while an older
   request waits for one. A request whose check is still in the decoder is not
-  waiting, so checks of several requests overlap in the decoder's stages.
+  waiting, nor is one whose new pattern is still being drawn or solved, so
+  checks of several requests overlap in the decoder's stages.
 * The selector serves the oldest request that waits for a redraw first, and
   otherwise the next first draw in arrival order. It may hold one drawn
   system while every engine is busy, and hands it to the first engine that
@@ -214,8 +215,8 @@ between the starts of consecutive output frames of one class, in a block of
 requests of that class sent back to back. The first four frames of a block
 fill the pipeline and the last four drain it, so both are left out, and the
 miscorrect interval is taken over whole rounds of the engines. The limits are
-a flagged interval of at most 272 cycles and a miscorrect interval times
-ENGINES of at most 936 (935 plus the rounding of the mean).
+a flagged and a failure interval of at most 272 cycles each, and a miscorrect
+interval times ENGINES of at most 936 (935 plus the rounding of the mean).
 
 Units
 -----

@@ -9,8 +9,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +word, except in a core reset. ENABLE is 0 after a core reset, so no frame is
 +taken until software writes it, which leaves time to set SEED and CHECK_FORCE
 +before the first request. The source may lower in_valid between any two
- words, for any time. A frame is registered as a request when its last word is
- accepted.
+ words, for any time, and a word that has not been taken may be withdrawn. A
+ frame is registered as a request when its last word is accepted.
  
 @@ -125,9 +127,10 @@
  =======  ==============  ====  ============  ==========================================================
@@ -25,8 +25,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  0x0C     SEED            RW    0x1D872B41    seed of the first-draw generator
  0x10     CHECK_FORCE     RW    0             bits 7:0: the next N checks disagree
  0x20     REQUESTS        RC    0             requests registered
-@@ -144,7 +147,8 @@
- register that are not listed read as zero.
+@@ -154,7 +157,8 @@
+ therefore sees neither the open frame (bit 8) nor its request.
  
  ENABLE takes effect between frames: a frame that is open when it is cleared
 -completes, and requests in flight are still served.
@@ -35,30 +35,32 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  A write of zero to SEED stores 0x9E3779B9 in its place, because zero is the
  generators' stuck state. SEED reads back the stored value.
-@@ -188,18 +192,20 @@
+@@ -204,19 +208,21 @@
  =====================  ======================================================================================
  reset                  what it does alone
  =====================  ======================================================================================
 -rst_n (core)           Clears every request, slot, engine, counter and register of the core to its reset value.
--                       in_ready and out_valid are low from the first clk edge of the reset until the core leaves
--                       it, 18 clk cycles after rst_n rises at the earliest. A frame that was being sent or
--                       received is lost, and the next frame must begin with in_start. The register port keeps
--                       its outer state. An access that arrives during the reset waits for its end, and one in
--                       flight is either performed again after the reset or acknowledged as usual, depending on
--                       whether its acknowledge was sampled before rst_n fell (see the table above).
+-                       in_ready and out_valid fall with rst_n, so no word moves at any clk edge of the reset,
+-                       and stay low until the core leaves it, 18 clk cycles after rst_n rises at the earliest.
+-                       A frame that was being sent or received is lost, and the next frame must begin with
+-                       in_start. The register port keeps its outer state. An access that arrives during the
+-                       reset waits for its end, and one in flight is either performed again after the reset
+-                       or acknowledged as usual, depending on whether its acknowledge was sampled before rst_n
+-                       fell (see the table above).
 -cfg_rst_n (register)   Clears the outer side: reg_ack is low and reg_req is ignored until the reset ends. The core
 -                       keeps running and streaming. An access in flight is either completed in the core with its
 -                       own address and data, or not performed. After the reset the outer side starts no access
 -                       until its synchronized acknowledge is low. A master that keeps reg_req high
 -                       through the reset has that access performed again after it.
 +rst_n (core)           Clears every request, slot, engine, counter and register of the core to its reset
-+                       value. in_ready and out_valid are low from the first clk edge of the reset until the
-+                       core leaves it, 18 clk cycles after rst_n rises at the earliest, and in_ready stays
-+                       low after that until ENABLE is written. A frame that was being sent or received is
-+                       lost, and the next frame must begin with in_start. The register port keeps its outer
-+                       state. An access that arrives during the reset waits for its end, and one in flight is
-+                       either performed again after the reset or acknowledged as usual, depending on whether
-+                       its acknowledge was sampled before rst_n fell (see the table above).
++                       value. in_ready and out_valid fall with rst_n, so no word moves at any clk edge of the
++                       reset, and stay low until the core leaves it, 18 clk cycles after rst_n rises at the
++                       earliest. in_ready stays low after that until ENABLE is written. A frame that was being
++                       sent or received is lost, and the next frame must begin with in_start. The register
++                       port keeps its outer state. An access that arrives during the reset waits for its end,
++                       and one in flight is either performed again after the reset or acknowledged as usual,
++                       depending on whether its acknowledge was sampled before rst_n fell (see the table
++                       above).
 +cfg_rst_n (register)   Clears the outer side: reg_ack is low and reg_req is ignored until the reset ends. The
 +                       core keeps running and streaming, and its registers, ENABLE among them, keep their
 +                       values. An access in flight is either completed in the core with its own address and
@@ -82,7 +84,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  The code
  --------
  
-@@ -397,12 +401,17 @@
+@@ -398,12 +402,17 @@
  had already seen acknowledged has been dropped before the core looks at
  requests again, and a completed access is never repeated.
  
