@@ -1090,7 +1090,7 @@ diff -ruN a/tests/unit/register_port_tb.sv b/tests/unit/register_port_tb.sv
 diff -ruN a/tests/unit/top_smoke_tb.sv b/tests/unit/top_smoke_tb.sv
 --- a/tests/unit/top_smoke_tb.sv
 +++ b/tests/unit/top_smoke_tb.sv
-@@ -477,6 +477,23 @@
+@@ -795,6 +795,23 @@
          void'($value$plusargs("requests=%d", run_length));
          register_access(1'b0, 8'h08, 32'h0, config_value);
          engines = int'(config_value[1:0]);
@@ -1114,7 +1114,7 @@ diff -ruN a/tests/unit/top_smoke_tb.sv b/tests/unit/top_smoke_tb.sv
  
          // every class, uncorrectable input and parity error, with input pauses
          input_gaps = 1;
-@@ -549,6 +566,7 @@
+@@ -867,6 +884,7 @@
          repeat (4) @(posedge clk);
          expected.delete();
          rst_n = 1'b1;

@@ -132,6 +132,7 @@ module control (
 
     logic [3:0]  in_flight_q;
     logic        seed_pending_q;
+    logic [31:0] pending_seed_q;
     logic        seed_write_d1;
 
     // Slot numbers are three bits wide for six slots, so lookups go through
@@ -394,7 +395,9 @@ module control (
     // Seed attach. seed_write follows the write's edge by one cycle and
     // register_valid follows the last word's edge by two, so seed_write is
     // delayed once more: a request then takes the seed exactly when its last
-    // word was accepted after the write's edge.
+    // word was accepted after the write's edge. The seed itself is held with
+    // the flag, because SEED may be written again in the two edges before a
+    // request stores it, and that write belongs to the next request.
     logic attach_seed;
 
     assign attach_seed = seed_pending_q;
@@ -410,6 +413,14 @@ module control (
             end else if (register_valid) begin
                 seed_pending_q <= 1'b0;
             end
+        end
+    end
+
+    // SEED accesses are many clk cycles apart, so seed_value still holds the
+    // write that raised seed_write_d1.
+    always_ff @(posedge clk) begin
+        if (seed_write_d1) begin
+            pending_seed_q <= seed_value;
         end
     end
 
@@ -527,7 +538,7 @@ module control (
                 tag: register_tag,
                 parity: register_parity,
                 seeded: attach_seed,
-                seed: seed_value
+                seed: pending_seed_q
             };
         end
         if (grant_pass2 && pass2_first_q) begin

@@ -4,6 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/control/smoke${ENGINES:-2}}
+rtl=${RTL_DIR:-$root/rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -14,7 +15,7 @@ verilator --binary --timing -j 4 --assert \
     --top-module top_smoke_tb --Mdir "$build" -o top_smoke \
     -GENGINES=${ENGINES:-2} \
     -DFUNCTIONAL \
-    "$root"/rtl/*.sv \
+    "$rtl"/*.sv \
     "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
@@ -25,5 +26,8 @@ verilator --binary --timing -j 4 --assert \
     exit 1
 }
 
-"$build/top_smoke" | tee "$build/run.log"
+# patterns of the SEED trials from the reference model
+PYTHONDONTWRITEBYTECODE=1 python3 "$root/tests/unit/dump_seed_patterns.py" > "$build/seed_patterns.txt"
+
+"$build/top_smoke" +seed_patterns="$build/seed_patterns.txt" | tee "$build/run.log"
 grep -q "^SMOKE PASS" "$build/run.log"

@@ -333,6 +333,31 @@ module top_smoke_tb #(
     logic        held_valid = 1'b0;
     logic [47:0] held_data;
 
+    // what each frame carried, by tag, as "index:value" pairs in stream order
+    string carried_symbols [int];
+    string carried_markers [int];
+
+    function automatic void record_carried(input request_t request);
+        string symbols;
+        string markers;
+        symbols = "";
+        markers = "";
+        for (int s = 0; s < 544; s++) begin
+            logic [11:0] entry;
+            int difference;
+            entry = frame[s / 4][12 * (s % 4) +: 12];
+            difference = int'(entry[9:0]) ^ request.clean[s];
+            if (difference != 0) begin
+                symbols = {symbols, $sformatf("%0d:%0d ", s, difference)};
+            end
+            if (entry[10]) begin
+                markers = {markers, $sformatf("%0d:%0d ", s, difference)};
+            end
+        end
+        carried_symbols[request.tag] = symbols;
+        carried_markers[request.tag] = markers;
+    endfunction
+
     task automatic check_frame();
         request_t request;
         int markers;
@@ -378,6 +403,9 @@ module top_smoke_tb #(
                     end
                 end
             endcase
+        end
+        if (request.uncorrectable == 0) begin
+            record_carried(request);
         end
         redraws = request.uncorrectable != 0 ? 0 : (request.forced > 15 ? 15 : request.forced);
         verdict[7:0] = 8'(request.tag);
@@ -450,6 +478,296 @@ module top_smoke_tb #(
     function automatic real mean_interval(input int first, input int last);
         return real'(start_cycle[last] - start_cycle[first + 4]) / real'(last - first - 4);
     endfunction
+
+    // SEED timing trials
+    localparam logic [31:0] FIRST_SEED = 32'h12345679;
+    localparam logic [31:0] SECOND_SEED = 32'h2468ACE1;
+
+    string model_patterns [string];
+    int    model_counts [string];
+    string expect_labels [] = '{"late.x", "late.y", "early.x", "early.y"};
+    string draw_labels [] = '{"S1.1", "S1.2", "S2.1", "S2.2"};
+    int    seed_offsets [] = '{-2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8, 12, 16, 20, 24};
+    int    busy_offsets [] = '{-1, 0, 1, 2};
+    string trial_lines [$];
+
+    // The bench cannot run these trials without the model's patterns, so a
+    // missing or short file ends the run at once.
+    initial begin
+        string path;
+        string label;
+        string pairs;
+        string problem;
+        int file;
+        int count;
+        int index;
+        int value;
+        problem = "";
+        if (!$value$plusargs("seed_patterns=%s", path)) begin
+            problem = "no +seed_patterns file given";
+        end else begin
+            file = $fopen(path, "r");
+            if (file == 0) begin
+                problem = {"seed pattern file ", path, " missing"};
+            end else begin
+                while (problem == "" && $fscanf(file, "%s %d", label, count) == 2) begin
+                    pairs = "";
+                    for (int i = 0; i < count; i++) begin
+                        if ($fscanf(file, "%d %d", index, value) != 2) begin
+                            problem = {"seed pattern ", label, " cut short"};
+                            break;
+                        end
+                        pairs = {pairs, $sformatf("%0d:%0d ", index, value)};
+                    end
+                    model_patterns[label] = pairs;
+                    model_counts[label] = count;
+                end
+                if (problem == "" && !$feof(file)) begin
+                    problem = {"unparsed text in ", path};
+                end
+                $fclose(file);
+            end
+        end
+        foreach (expect_labels[n]) begin
+            if (problem == "" && (!model_counts.exists(expect_labels[n]) || model_counts[expect_labels[n]] != 16)) begin
+                problem = {"seed pattern ", expect_labels[n], " missing or not of 16 symbols"};
+            end
+        end
+        foreach (draw_labels[n]) begin
+            if (problem == "" && (!model_counts.exists(draw_labels[n]) || model_counts[draw_labels[n]] != 16)) begin
+                problem = {"seed pattern ", draw_labels[n], " missing or not of 16 symbols"};
+            end
+        end
+        if (problem != "") begin
+            $display("FAIL: %s", problem);
+            $display("SMOKE FAIL (seed patterns)");
+            $finish;
+        end
+    end
+
+    // Edge counts at the ports. The plan below counts clk edges by time, which
+    // only holds while no edge of one clock meets an edge of the other.
+    longint  clk_edges = 0;
+    longint  cfg_edges = 0;
+    realtime clk_edge_time = -1.0;
+    realtime cfg_edge_time = -1.0;
+    logic    edges_met = 1'b0;
+    longint  last_word_edge = -10;
+    longint  take_clk_edge = 0;
+    longint  take_cfg_edge = 0;
+    longint  ack_cfg_edge = 0;
+    logic    req_sampled = 1'b0;
+    logic    ack_sampled = 1'b0;
+    logic    selector_ready_at_register = 1'b0;
+    int      redraw_jobs = 0;
+
+    always @(posedge clk or negedge clk) begin
+        clk_edge_time = $realtime;
+        if (clk_edge_time == cfg_edge_time && !edges_met) begin
+            edges_met = 1'b1;
+            fail("clk and cfg_clk edges coincide");
+        end
+    end
+
+    always @(posedge cfg_clk or negedge cfg_clk) begin
+        cfg_edge_time = $realtime;
+        if (clk_edge_time == cfg_edge_time && !edges_met) begin
+            edges_met = 1'b1;
+            fail("clk and cfg_clk edges coincide");
+        end
+    end
+
+    // The two probes of the selector only confirm that the busy trials found
+    // it at work. The seeds themselves are judged at the ports.
+    always @(posedge clk) begin
+        clk_edges++;
+        if (in_valid && in_ready && in_end) begin
+            last_word_edge = clk_edges;
+        end
+        if (clk_edges == last_word_edge + 2) begin
+            selector_ready_at_register = dut.job_ready;
+        end
+        if (dut.job_valid && dut.job_ready && dut.job_redraw) begin
+            redraw_jobs++;
+        end
+    end
+
+    always @(posedge cfg_clk) begin
+        cfg_edges++;
+        if (reg_req && !req_sampled) begin
+            take_clk_edge = clk_edges;
+            take_cfg_edge = cfg_edges;
+        end
+        if (reg_ack && !ack_sampled) begin
+            ack_cfg_edge = cfg_edges;
+        end
+        req_sampled = reg_req;
+        ack_sampled = reg_ack;
+    end
+
+    // clk rises at 3.125 ns and every 6.25 ns after
+    function automatic longint clk_edges_at(input realtime at);
+        return longint'($floor((at - 3.125) / 6.25)) + 1;
+    endfunction
+
+    // words 0 to 134 of a flagged request over a clean codeword; word 135 is returned
+    task automatic send_frame_head(input int tag, output logic [47:0] last_data);
+        request_t request;
+        logic [31:0] desc;
+        encode(request.clean);
+        request.received = request.clean;
+        request.tag = tag;
+        request.class_code = 0;
+        request.count = 0;
+        request.uncorrectable = 0;
+        request.parity_error = 0;
+        request.forced = 0;
+        expected.push_back(request);
+        desc = {16'h0, 8'(tag), 8'h00};
+        for (int w = 0; w < 136; w++) begin
+            logic [47:0] data;
+            for (int e = 0; e < 4; e++) begin
+                data[12 * e +: 12] = entry_of(request.clean[4 * w + e], $urandom_range(1));
+            end
+            if (w < 135) begin
+                send_word(w == 0, 1'b0, desc, data);
+            end else begin
+                last_data = data;
+            end
+        end
+        input_idle();
+    endtask
+
+    function automatic string draw_name(input string carried);
+        foreach (draw_labels[n]) begin
+            if (model_patterns[draw_labels[n]] == carried) begin
+                return draw_labels[n];
+            end
+        end
+        return carried == "" ? "nothing" : "no model draw";
+    endfunction
+
+    // X's last word at edge L, the second SEED write's access edge at L + offset
+    task automatic seed_trial(input int offset, input int tag, input logic busy);
+        logic [47:0] last_data;
+        longint access_edge;
+        longint planned_last;
+        longint measured_access;
+        longint measured_last;
+        int lead;
+        int redraws_before;
+        int waited;
+        int errors_before;
+        string expected_x;
+        string expected_y;
+        string carried_x;
+        string carried_y;
+        string outcome;
+
+        carried_symbols.delete();
+        carried_markers.delete();
+        errors_before = errors;
+
+        // older miscorrect request, its first check forced to disagree
+        if (busy) begin
+            register_write(8'h10, 32'd1);
+            redraws_before = redraw_jobs;
+            send_request(tag + 2, 1, 0, 0, -1, 1);
+        end
+
+        register_write(8'h0C, FIRST_SEED);
+        send_frame_head(tag, last_data);
+
+        if (busy) begin
+            waited = 0;
+            while (redraw_jobs == redraws_before && waited < 5000) begin
+                @(posedge clk);
+                waited++;
+            end
+            if (redraw_jobs == redraws_before) begin
+                fail($sformatf("seed trial %0d: the older request never redrew", offset));
+            end
+        end
+
+        // With the port idle, the first cfg_clk rising edge after reg_req
+        // rises takes the write, so we know E before either event happens.
+        @(negedge cfg_clk);
+        if (clk_edges_at($realtime) != clk_edges) begin
+            fail($sformatf("seed trial %0d: clk edge %0d at %0t, counted %0d", offset, clk_edges_at($realtime), $realtime, clk_edges));
+        end
+        lead = 0;
+        do begin
+            lead++;
+            access_edge = clk_edges_at($realtime + 20.0 * lead + 10.0) + 3;
+        end while (access_edge - offset - clk_edges < 3);
+        planned_last = access_edge - offset;
+        selector_ready_at_register = 1'b1;
+
+        fork
+            begin
+                repeat (lead) @(negedge cfg_clk);
+                reg_write = 1'b1;
+                reg_addr = 8'h0C;
+                reg_wdata = SECOND_SEED;
+                reg_req = 1'b1;
+                while (!reg_ack) begin
+                    @(negedge cfg_clk);
+                end
+                reg_req = 1'b0;
+                while (reg_ack) begin
+                    @(negedge cfg_clk);
+                end
+            end
+            begin
+                do begin
+                    @(negedge clk);
+                end while (clk_edges < planned_last - 1);
+                in_valid = 1'b1;
+                in_start = 1'b0;
+                in_end = 1'b1;
+                in_desc = $urandom;
+                in_data = last_data;
+                @(posedge clk);
+                input_idle();
+            end
+        join
+
+        // alignment as measured at the ports
+        measured_access = take_clk_edge + 3;
+        measured_last = last_word_edge;
+        if (ack_cfg_edge - 1 - take_cfg_edge != 3) begin
+            fail($sformatf("seed trial %0d: reg_ack rose %0d cfg_clk edges after the take, not 3", offset, ack_cfg_edge - 1 - take_cfg_edge));
+        end
+        if (measured_access != access_edge || measured_last != planned_last) begin
+            fail($sformatf("seed trial %0d: E %0d and L %0d, planned %0d and %0d", offset, measured_access, measured_last, access_edge, planned_last));
+        end
+        if (measured_access - measured_last != offset) begin
+            fail($sformatf("seed trial %0d: E - L is %0d", offset, measured_access - measured_last));
+        end
+        if (busy && selector_ready_at_register) begin
+            fail($sformatf("seed trial %0d: selector idle when X was registered", offset));
+        end
+
+        repeat (200) @(posedge clk);
+        send_request(tag + 1, 0, 0, 0, -1, 0);
+        wait_drained(busy ? 20000 : 5000);
+
+        // patterns against the model
+        expected_x = model_patterns[offset >= 0 ? "late.x" : "early.x"];
+        expected_y = model_patterns[offset >= 0 ? "late.y" : "early.y"];
+        carried_x = carried_symbols.exists(tag) ? carried_symbols[tag] : "";
+        carried_y = carried_symbols.exists(tag + 1) ? carried_symbols[tag + 1] : "";
+        if (carried_x != expected_x || carried_markers[tag] != expected_x) begin
+            fail($sformatf("seed trial %0d: X carried %s, expected %s", offset, draw_name(carried_x), draw_name(expected_x)));
+        end
+        if (carried_y != expected_y || carried_markers[tag + 1] != expected_y) begin
+            fail($sformatf("seed trial %0d: Y carried %s, expected %s", offset, draw_name(carried_y), draw_name(expected_y)));
+        end
+        outcome = errors == errors_before ? "ok" : "FAILED";
+        trial_lines.push_back($sformatf("SEED k=%0d selector %0s, E %0d, L %0d: X carried %0s, Y carried %0s, %0s",
+                                        offset, busy ? "busy" : "idle", measured_access, measured_last,
+                                        draw_name(carried_x), draw_name(carried_y), outcome));
+    endtask
 
     int flagged_first;
     int miscorrect_first;
@@ -579,6 +897,17 @@ module top_smoke_tb #(
         end
         if (miscorrect_interval * real'(engines) > 936.0) begin
             fail("miscorrect interval above 935/ENGINES cycles");
+        end
+
+        // SEED written around the last word of a request, selector idle, then busy
+        foreach (seed_offsets[n]) begin
+            seed_trial(seed_offsets[n], 100 + 4 * n, 1'b0);
+        end
+        foreach (busy_offsets[n]) begin
+            seed_trial(busy_offsets[n], 180 + 4 * n, 1'b1);
+        end
+        foreach (trial_lines[n]) begin
+            $display("%s", trial_lines[n]);
         end
 
         if (errors == 0) begin
