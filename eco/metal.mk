@@ -7,9 +7,11 @@ METAL_SYNTH_DIR := $(METAL_DIR)/synth
 METAL_ENV := FLOW_OUT=$(METAL_DIR) KIT_RC_DIR=$(KIT_UPDATE_DIR)
 
 # Nets of the kit-update netlist that the change joins: bit 8 of the read value ahead of
-# its select, and the decode of address 0x08 (the run record shows how they were found)
-export METAL_READ_VALUE_NET := _002340_
-export METAL_CONFIG_DECODE_NET := _002315_
+# its select, and the decode of address 0x08, whose AND is high for that address alone
+# (address 0x08 with bit 7 low, and bits 6:4 low). The run record shows how they were
+# found.
+export METAL_READ_VALUE_NET := _034654_
+export METAL_CONFIG_DECODE_NETS := _011605_ _011529_
 
 # Rounds of antenna repair by spare diodes, and the nets to repair as if they had failed
 # (none in the change itself)
@@ -35,7 +37,7 @@ $(METAL_DIR)/start.odb: $(ECO_DIR)/final.odb FORCE
 	@[ -f $@ ] || rm -f $(METAL_DIR)/start.hash
 	@$(STAGE) $(METAL_DIR)/start "$<" "" cp $< $@
 
-METAL_SETTINGS := $(ROUTE_KIT_SETTINGS) KIT_RC_DIR METAL_READ_VALUE_NET METAL_CONFIG_DECODE_NET \
+METAL_SETTINGS := $(ROUTE_KIT_SETTINGS) KIT_RC_DIR METAL_READ_VALUE_NET METAL_CONFIG_DECODE_NETS \
 	FILL_CELLS DETAIL_ROUTE_ITERATIONS THREADS METAL_DIODE_ROUNDS METAL_DIODE_NETS
 
 metal-route: $(METAL_DIR)/final.odb

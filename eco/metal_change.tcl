@@ -281,13 +281,32 @@ set value [$value_pin getNet]
 if {[[unbuffered $value] getName] ne $::env(METAL_READ_VALUE_NET)} {
     error "metal change: [$aoi getName]/A1 is not the read value $::env(METAL_READ_VALUE_NET)"
 }
-set decode [[ord::get_db_block] findNet $::env(METAL_CONFIG_DECODE_NET)]
-if {$decode eq "NULL"} {
-    error "metal change: no net $::env(METAL_CONFIG_DECODE_NET)"
+set decode_nets {}
+foreach name $::env(METAL_CONFIG_DECODE_NETS) {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "metal change: no net $name"
+    }
+    lappend decode_nets $net
 }
 lassign [place_of $aoi] x y
 set adder [take_spare or2 $x $y]
 free_inputs $adder
+
+# Synthesis shares the address decode between registers, so the netlist may hold no
+# net that is high for 0x08 alone. A spare AND then makes it from two decode nets.
+if {[llength $decode_nets] == 1} {
+    set decode [lindex $decode_nets 0]
+} elseif {[llength $decode_nets] == 2} {
+    set joiner [take_spare and2 $x $y]
+    free_inputs $joiner
+    set decode [new_net eco_config_decode]
+    connect [pin_of $joiner A] [lindex $decode_nets 0]
+    connect [pin_of $joiner B] [lindex $decode_nets 1]
+    connect [pin_of $joiner X] $decode
+} else {
+    error "metal change: METAL_CONFIG_DECODE_NETS names [llength $decode_nets] nets, not one or two"
+}
 set revision [new_net eco_config_rv8]
 connect $value_pin $revision
 connect [pin_of $adder A] $value

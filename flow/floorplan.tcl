@@ -144,7 +144,9 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 # of the pins take cells (the read capture flops and the drivers of the SRAM inputs);
 # the rest of the channel is blocked, because a cell there that talks to logic beyond
 # the pair is wired round the pair. The back channels between stacked pairs are
-# blocked for the same reason.
+# blocked for the same reason, out to the core's edge where a column stands next to
+# it: cells in the pocket at the end of a back channel could only be wired along the
+# narrow edge strip, which then overflowed beside the SRAM above.
 set band [expr {$halo_y + ($::env(CAPTURE_ROWS) + 2) * $row_height}]
 set blocked_area 0.0
 proc block_area {left bottom right top} {
@@ -163,6 +165,12 @@ foreach lower_box $boxes {
         if {$gap > 0 && $gap <= $back_channel + 1 && [$upper_box xMin] == [$lower_box xMin]} {
             block_area [microns [$lower_box xMin]] [microns [$lower_box yMax]] \
                 [microns [$lower_box xMax]] [microns [$upper_box yMin]]
+            if {[microns [$lower_box xMin]] - $x0 <= $edge_gap + 1} {
+                block_area $x0 [microns [$lower_box yMax]] [microns [$lower_box xMin]] [microns [$upper_box yMin]]
+            }
+            if {$x1 - [microns [$lower_box xMax]] <= $edge_gap + 1} {
+                block_area [microns [$lower_box xMax]] [microns [$lower_box yMax]] $x1 [microns [$upper_box yMin]]
+            }
         }
     }
 }
@@ -194,6 +202,29 @@ foreach pair $pairs {
     }
 }
 
+# Open ends of the pin channels
+# Every net of a pair leaves its pin channel through the open end, past the corners of
+# both SRAMs, where the gcells are cut by the SRAM edges. Logic placed in that mouth
+# took the last vertical tracks there, so the mouth is kept free by a soft blockage
+# that only repair buffers may enter.
+set mouth $::env(MACRO_CHANNEL_MOUTH)
+set mouth_area 0.0
+foreach pair $pairs {
+    lassign $pair upper lower box
+    lassign $box left bottom right top
+    set low [expr {$bottom - $mouth}]
+    set high [expr {$top + $mouth}]
+    foreach {inner outer} [list $left [expr {$left - $mouth}] $right [expr {$right + $mouth}]] {
+        if {$outer < $x0 + $edge_gap + 1 || $outer > $x1 - $edge_gap - 1} {
+            continue
+        }
+        set blockage [odb::dbBlockage_create $block [dbu [expr {min($inner, $outer)}]] [dbu $low] \
+            [dbu [expr {max($inner, $outer)}]] [dbu $high]]
+        $blockage setSoft
+        set mouth_area [expr {$mouth_area + $mouth * ($high - $low)}]
+    }
+}
+
 save_stage floorplan
 
 set report [open $out_dir/floorplan.rpt w]
@@ -203,6 +234,7 @@ set die [$block getDieArea]
 puts $report [format "core %.2f x %.2f um, die %.2f x %.2f um" [expr {$x1 - $x0}] [expr {$y1 - $y0}] \
     [microns [$die dx]] [microns [$die dy]]]
 puts $report [format "utilization %.1f %%" [expr {100 * ($cell_area + $macro_area) / (($x1 - $x0) * ($y1 - $y0))}]]
+puts $report [format "channel mouths kept free %.0f um2" $mouth_area]
 puts $report [format "blocked channels %.0f um2, cells over the free area %.1f %%" $blocked_area \
     [expr {100 * $cell_area / (($x1 - $x0) * ($y1 - $y0) - $macro_area - $blocked_area)}]]
 foreach inst $macros {

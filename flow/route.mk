@@ -42,12 +42,15 @@ CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_MAX_SKEW SRAM_CLOCK_EARLY 
                 SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 
 # Global route
-# The die uses about a fifth of its tracks (runs/route_2.rst), so the cuts are near the
-# platform's 0.05, with 0.15 kept on Metal2, which carries the pins. With the pin
-# channels kept free of logic, global route ends with no overflow (runs/closure_1.rst),
-# and any overflow fails the stage.
+# The die uses about a fifth of its tracks (runs/route_2.rst), but all the north-south
+# wiring west of the record pair passes the 150 um gap beside it and the strip west of
+# the receive column, where gcells cut by SRAM edges have 17 tracks. With 15% kept on
+# Metal2 and 5% above, one to two of them stayed a track over (runs/seed_attach_1.rst),
+# so the cuts are the platform's 5% on Metal2 and none above. With the pin channels kept
+# free of logic, global route then ends with no overflow, and any overflow fails the
+# stage.
 export TRACK_PITCH := 0.48 0.42
-export ROUTE_LAYER_ADJUSTMENT := Metal2=0.15 Metal3=0.05 Metal4=0.05 Metal5=0.05
+export ROUTE_LAYER_ADJUSTMENT := Metal2=0.05 Metal3=0 Metal4=0 Metal5=0
 export GRT_OVERFLOW_LIMIT := 0
 export GRT_CONGESTION_ITERATIONS := 50
 export GRT_SETUP_SLACK_MARGIN := 0.05

@@ -69,15 +69,8 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) RTL="$(sort $(wildcard $(
           LIB_SLOW=$(LP_LIB_SLOW) LIB_FAST=$(LP_LIB_FAST) \
           KIT_RC_DIR=$(KIT_UPDATE_DIR) KIT_RC_SOURCE=kit_update KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) \
           SYNTH_DONT_USE="$(SYNTH_DONT_USE) $(shell cat $(KIT_UPDATE_DIR)/dont_use.txt)" \
-          PLACED_STAGE=spares ROUTE_LAYER_ADJUSTMENT="$(LP_ROUTE_LAYER_ADJUSTMENT)" \
+          PLACED_STAGE=spares \
           PINS_SCRIPT=lp/pins.tcl PINS_REFERENCE=$(FLOW_DIR)/pins.def EQUIV_RUN=lp
-
-# Global route
-# One to three gcell edges at the mouth of the rx2 and rx3 pin channel, or in the strip
-# west of rx1 and rx2, stayed a track over their adjusted capacity with free tracks left,
-# after the timing repair or before it, with the frozen flow's reserve and with 10% on
-# Metal2. The derivative keeps the platform's 5% on Metal2 and none above.
-LP_ROUTE_LAYER_ADJUSTMENT := Metal2=0.05 Metal3=0.0 Metal4=0.0 Metal5=0.0
 
 # Any stage of the flow on the derivative: make lp-synth, lp-detail_place, lp-finish ...
 lp-%: lp-source lp-lib $(LP_LIB_DIR)/place_rc.hash $(FLOW_DIR)/pins.odb FORCE
