@@ -1,4 +1,4 @@
-# The three released databases against the final DEFs of release 1.1. Included after
+# The three released databases against the final DEFs of release 1.2.1. Included after
 # eco/metal.mk, whose paths it uses.
 
 RELEASED_LIST := signoff/released.md5
