@@ -91,7 +91,7 @@ $(FLOW_DIR)/scan_stitch.odb: $(FLOW_DIR)/global_place.odb FORCE
 detail_place: $(FLOW_DIR)/detail_place.odb
 $(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/scan_stitch.odb FORCE
 	@$(STAGE) $(FLOW_DIR)/detail_place "$< flow/detail_place.tcl $(FLOW_COMMON)" \
-	 "$(KIT_SETTINGS)" $(RUN_PNR) flow/detail_place.tcl
+	 "$(KIT_SETTINGS) PORT_BUFFER_CELL" $(RUN_PNR) flow/detail_place.tcl
 
 # Placed timing, one mode a session
 report: $(FLOW_DIR)/report.hash $(FLOW_DIR)/report_shift.hash

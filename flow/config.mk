@@ -68,6 +68,7 @@ export SCAN_FLOP_MAP := sg13g2_dfrbp_1=sg13g2_sdfrbp_1 sg13g2_dfrbp_2=sg13g2_sdf
 export SCAN_CHAINS := clk=15 cfg_clk=1
 export BUFFER_TREE_CELL := sg13g2_buf_4
 export BUFFER_TREE_FANOUT := 8
+export PORT_BUFFER_CELL := sg13g2_buf_8
 SCAN_SETTINGS := SCAN_FLOP_MAP SCAN_CHAINS BUFFER_TREE_CELL BUFFER_TREE_FANOUT
 
 # Placement and routing layers

@@ -6,6 +6,31 @@ load_stage scan_stitch
 estimate_parasitics -placement
 buffer_ports
 
+# Inputs that buffer_ports left without a buffer of their own
+# It skips a port whose net the placement's repair has already split over several
+# buffers, and the repair below then put logic straight on that port (rst_n).
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] == 0
+        || ([llength $pins] == 1 && [string match sg13g2_buf* [[[[lindex $pins 0] getInst] getMaster] getName]])} {
+        continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
+        -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]
+    puts "port buffer added on [$bterm getName]"
+}
+
 # Port buffers stay
 # A later setup repair rebuffered the rst_n net and dropped its port buffer, so each
 # net between a port and its buffer is held from here on.
