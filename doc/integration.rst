@@ -316,7 +316,8 @@ database with its spares: the third database, colorado_fei_metal
   tell the metal revision of the block: 0 means ENABLE is 1 after reset, 1
   means it must be written.
 
-The change uses three spare cells and no spare flop, and keeps the outline,
+The change uses four spare cells (two inverters, an AND2 that decodes
+address 0x08 and an OR2 into the read data) and no spare flop, and keeps the outline,
 the pins, the base layers, the supply straps and the clock tree of the
 kit-update database, so its figures above hold. Its views are
 build/views/metal.

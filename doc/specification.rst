@@ -350,12 +350,14 @@ its supply pins fill that layer and Metal5 runs across. Logic placed in a
 pocket beside a pair is therefore wired round the pair's open end, up to four
 times its distance. So only the rows in front of the pins (the halo and four
 rows, for the capture flops and the drivers of the SRAM inputs) take cells in
-a pin channel, and the rest of each channel, the back channels and the strips
-between the SRAMs and the core edges are placement blockages (0.55 mm2 in
-all). A pair's channel carries about 220 nets (write data, address and
-enables in, the capture flops' outputs out), and all of them leave through
-the end that opens to the core, so the channels stay 160 um wide and the
-record pair stands 150 um east of the receive column. The outline is the RTL
+a pin channel, and the rest of each channel, the back channels (out to the
+core's edge beside a column) and the strips between the SRAMs and the core
+edges are placement blockages (0.55 mm2 in all). A pair's channel carries
+about 220 nets (write data, address and enables in, the capture flops'
+outputs out), and all of them leave through the end that opens to the core,
+so the channels stay 160 um wide, the record pair stands 150 um east of the
+receive column, and a soft blockage 30 um deep keeps logic out of each
+channel's open end, where the gcells are cut by the SRAM corners. The outline is the RTL
 freeze's, kept as fixed figures, and the cells fill 68.6% of the free area at
 the floorplan. The reasons and the runs behind these figures are in
 runs/route_2.rst and runs/closure_1.rst.
