@@ -39,38 +39,39 @@ them. The send SRAMs stand in two pairs at the south and north ends of
 the east edge, and the output stream pins sit between the pairs.
 
 Every signal pin is a 0.2 x 0.72 um rectangle on the die edge. The positions
-below are pin centres on closure-1, along x on the south edge and along y on
-the west and east edges.
+below are pin centres on the layouts of release 1.2.1 (all four databases
+share them), along x on the south edge and along y on the west and east
+edges.
 
 ============  ===  =====  =====  ======  ==========================================
 port          dir  width  edge   layer   position (um)
 ============  ===  =====  =====  ======  ==========================================
-in_data       in   48     west   Metal3  1334.76 to 1375.92
-in_desc       in   32     west   Metal3  1340.64 to 1386.84, and 1848.84 to 1868.16
+in_data       in   48     west   Metal3  1334.76 to 1377.60
+in_desc       in   32     west   Metal3  1337.28 to 1386.84, and 1848.84 to 1868.16
 in_valid      in   1      west   Metal3  1390.20
 in_start      in   1      west   Metal3  1389.36
 in_end        in   1      west   Metal3  1387.68
 in_ready      out  1      west   Metal3  1388.52
-out_data      out  48     east   Metal3  490.56 to 706.44
-out_verdict   out  16     east   Metal3  576.24 to 603.12
-out_valid     out  1      east   Metal3  522.48
-out_start     out  1      east   Metal3  567.00
-out_end       out  1      east   Metal3  514.08
-out_ready     in   1      east   Metal3  521.64
-clk           in   1      south  Metal2  1518.72
-cfg_clk       in   1      south  Metal2  1723.20
-rst_n         in   1      south  Metal2  1767.36
-cfg_rst_n     in   1      south  Metal2  1726.08
-reg_req       in   1      south  Metal2  1758.72
-reg_write     in   1      south  Metal2  1728.96
-reg_addr      in   8      south  Metal2  1727.04 to 1752.00
-reg_wdata     in   32     south  Metal2  1655.04 to 1712.64
-reg_ack       out  1      south  Metal2  1755.84
-reg_rdata     out  32     south  Metal2  1724.16 to 1766.40
-scan_en       in   1      south  Metal2  1404.48
-scan_mode     in   1      south  Metal2  1762.56
-scan_in       in   16     south  Metal2  869.76 to 884.16
-scan_out      out  16     south  Metal2  1478.40 to 1534.08
+out_data      out  48     east   Metal3  493.08 to 715.68
+out_verdict   out  16     east   Metal3  501.48 to 532.56
+out_valid     out  1      east   Metal3  535.08
+out_start     out  1      east   Metal3  523.32
+out_end       out  1      east   Metal3  538.44
+out_ready     in   1      east   Metal3  533.40
+clk           in   1      south  Metal2  1483.20
+cfg_clk       in   1      south  Metal2  1176.96
+rst_n         in   1      south  Metal2  1187.52
+cfg_rst_n     in   1      south  Metal2  1175.04
+reg_req       in   1      south  Metal2  1123.20
+reg_write     in   1      south  Metal2  1147.20
+reg_addr      in   8      south  Metal2  1162.56 to 1176.00
+reg_wdata     in   32     south  Metal2  1183.68 to 1225.92
+reg_ack       out  1      south  Metal2  1128.96
+reg_rdata     out  32     south  Metal2  1124.16 to 1198.08
+scan_en       in   1      south  Metal2  1418.88
+scan_mode     in   1      south  Metal2  1184.64
+scan_in       in   16     south  Metal2  869.76 to 882.24, and 1766.40 to 1767.36
+scan_out      out  16     south  Metal2  1499.52 to 1677.12
 ============  ===  =====  =====  ======  ==========================================
 
 The bits of a bus are not in order along the edge. in_desc is split in two
@@ -325,8 +326,8 @@ build/views/metal.
 Low-power derivative (release 1.2)
 ----------------------------------
 
-colorado_fei_lp draws 149.6 mW on the workload at the typical corner,
-against 203.3 mW for colorado_fei_eco, and goes to the chip in its place
+colorado_fei_lp draws 152.3 mW on the workload at the typical corner,
+against 204.3 mW for colorado_fei_eco, and goes to the chip in its place
 (runs/lp_1.rst). It is a drop-in: the outline, the macro places, the pins
 and their order, the supply straps and the feed points are colorado_fei's,
 so the pin table, supplies and keep-outs above hold for it unchanged, and
@@ -334,24 +335,23 @@ software sees release 1.0's registers (ENABLE resets to 1, CONFIG REVISION
 reads 0). What differs:
 
 * Netlist. A new implementation on the updated kit from synthesis on, with
-  no banned cell: 92,449 logic cells and 27,055 registers, and 65 more clock
+  no banned cell: 92,706 logic cells and 27,087 registers, and 65 more clock
   gates (sg13g2_slgcp_1, held open by scan_en like the others). Each engine's
   ring columns stop their clock once the solve is done with them, and five
   register groups outside the engines are clocked only when they load.
-  Six diodes (eco_antenna_*) sit on in_desc port nets.
 * Timing models. The views are its own (build/views/lp). The clock tree is
-  new: the mean clk arrival at the registers is 1.946 ns at the slow corner
-  and 0.819 ns at the fast one, against 1.971 and 0.817 ns for
-  colorado_fei_eco, with 0.248 and 0.090 ns of spread; cfg_clk as before.
+  new: the mean clk arrival at the registers is 2.316 ns at the slow corner
+  and 0.940 ns at the fast one, against 1.989 and 0.815 ns for
+  colorado_fei_eco, with 0.289 and 0.103 ns of spread; cfg_clk as before.
   The port budgets follow the tree, as for the other databases.
-* Power. 149.6 mW on the workload (sign-off's figure), IR drop 0.126% on
+* Power. 152.3 mW on the workload (sign-off's figure), IR drop 0.151% on
   VDD. Idle and all-engines-busy figures were not measured; with the engines
   idle the column gates stay shut, so the difference to colorado_fei_eco
   there is smaller.
 * Spares. 66 clusters and 1,386 cells of release 1.1's mix, six of them in
   the outer ends of the channels beside the SRAM columns (spare_rx45w,
   spare_rx34w, spare_rx12w, spare_rx01w, spare_tx23e, spare_tx01e), within
-  307 um of every logic cell. Each spare flop is already a sink of an
+  306 um of every logic cell. Each spare flop is already a sink of an
   ungated clock leaf of its own clock and held in reset with D, SCD, SCE and
   RESET_B tied low, so a fix that takes it rewires only its data and reset.
 
@@ -359,7 +359,8 @@ It is signed off by signoff/colorado_fei_lp.toml with the locked
 colorado_fei_lp.limits.toml (the block's limits and the power goal of 170
 mW), the updated kit's corners and a [frozen] table that keeps
 colorado_fei's ports, pins, pin order and outline: SIGNOFF PASS with 30
-checks, setup +0.225 ns at the slow corner, hold +0.075 ns at the fast one.
+checks, setup +0.293 ns at the slow corner, hold +0.077 ns at the fast one
+(release 1.2.1, runs/seed_attach_1.rst).
 
 Views
 -----
@@ -466,3 +467,16 @@ colorado_fei_metal (31) and colorado_fei_lp (31). The three released
 databases' final DEFs are those of release 1.1, byte for byte. The database
 that goes to the chip in this release is colorado_fei_lp; colorado_fei_eco
 and colorado_fei_metal stay available on the same outline and pins.
+
+Release 1.2.1 is commit 20c4237. It mends the control unit's seed attach,
+and all four databases were laid out again with the mended RTL and signed
+off from a fresh clone by one ``make signoff`` with ``--record``
+(runs/seed_attach_1.rst): SIGNOFF PASS colorado_fei (29 checks, setup
++0.556 ns, hold +0.090 ns), colorado_fei_eco (30, +0.191 and +0.092 ns),
+colorado_fei_metal (30, the same slacks) and colorado_fei_lp (30, +0.293 and
++0.077 ns). Their outline, macro places and grid are release 1.2's. The pins
+keep their edges and layers but moved along them (the register port's group
+from about x = 1,720 um to 1,170 um on the south edge; the table above
+gives the new places), and the base layers and netlists are new, so the chip
+takes their views again. The databases of releases 1.0 to 1.2 carry the
+seed-attach fault. The database that goes to the chip is colorado_fei_lp as before.

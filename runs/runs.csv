@@ -29,3 +29,12 @@ release-1-2,"release run from a fresh clone of 356c9d1, frozen database",0.210,0
 release-1-2-eco,"release run from a fresh clone of 356c9d1, ECO database with spares",0.204,0.00,0.077,,0,3468009,release_1_2.rst
 release-1-2-metal,"release run from a fresh clone of 356c9d1, metal-only database",0.204,0.00,0.077,,0,3468009,release_1_2.rst
 release-1-2-lp,"release run from a fresh clone of 356c9d1, low-power derivative",0.225,0.00,0.075,0,0,3448019,release_1_2.rst
+seed-1,"colorado_fei, global route at 26f8abb with release 1.2's floorplan and cuts (failed)",,,,28,,,seed_attach_1.rst
+seed-2,"colorado_fei, global route with the back channels blocked out to the core's edge (failed)",,,,11,,,seed_attach_1.rst
+seed-3,"colorado_fei, global route with the channel mouths kept free (failed)",,,,9,,,seed_attach_1.rst
+seed-4,"colorado_fei, flow to final timing at 3d2c161 (cuts 5% Metal2, none above)",0.214,0.00,0.083,0,0,3391263,seed_attach_1.rst
+seed-signoff-1,"colorado_fei, whole sign-off from a fresh clone of 6fa4174 (failed port_buffers on rst_n, stopped)",,,,0,0,3391263,seed_attach_1.rst
+seed-signoff-2,"colorado_fei, whole sign-off from a fresh clone of 20c4237 (recorded)",0.556,0.00,0.090,0,0,3396973,seed_attach_1.rst
+seed-signoff-2-eco,"colorado_fei_eco, whole sign-off from a fresh clone of 20c4237 (recorded)",0.191,0.00,0.092,,0,3468800,seed_attach_1.rst
+seed-signoff-2-metal,"colorado_fei_metal, whole sign-off from a fresh clone of 20c4237 (recorded)",0.191,0.00,0.092,,0,3468800,seed_attach_1.rst
+seed-signoff-2-lp,"colorado_fei_lp, whole sign-off from a fresh clone of 20c4237 (recorded)",0.293,0.00,0.077,0,0,3465331,seed_attach_1.rst
