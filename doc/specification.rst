@@ -605,10 +605,11 @@ In the kit-update netlist ENABLE is held inverted: its flop
 sg13g2_a21oi_1 gives its next state, and inverters give ENABLE to its loads.
 The CONFIG read reaches bit 8 of the core's read data through an
 sg13g2_nand4_1 of the other registers' bit 8, which an sg13g2_a22oi_1 selects
-with the read strobe; the decode of address 0x08 already exists as one net,
-which bits 1:0 (ENGINES) use. The fix therefore takes three spare cells and
-no flop, each the nearest spare of its type to the cells that it joins
-(metal_change.tcl picks them by distance):
+with the read strobe. Synthesis shares the address decode between the
+registers, so no single net is high for address 0x08 alone, but two decode
+nets are: one for bits 3:0 = 8 with bit 7 low, one for bits 6:4 low. The fix
+therefore takes four spare cells and no flop, each the nearest spare of its
+type to the cells that it joins (metal_change.tcl picks them by distance):
 
 1. ENABLE: the flop's Q goes to a new net, which drives a spare sg13g2_inv_2
    whose output takes the old Q net, so every load of NOT ENABLE is unchanged;
@@ -616,9 +617,10 @@ no flop, each the nearest spare of its type to the cells that it joins
    D. The flop then stores ENABLE, and its reset gives ENABLE = 0. The next
    flop of the scan chain takes its scan input from the new Q net, so the
    chain's polarity and order stay as they are.
-2. REVISION: a spare sg13g2_or2_2 adds the address-0x08 decode to bit 8's
-   read value before the read-strobe select, so CONFIG reads
-   ENGINES | 1 << 8 and every other register's bit 8 is unchanged.
+2. REVISION: a spare sg13g2_and2_2 joins the two decode nets into the
+   address-0x08 decode, and a spare sg13g2_or2_2 adds it to bit 8's read
+   value before the read-strobe select, so CONFIG reads ENGINES | 1 << 8 and
+   every other register's bit 8 is unchanged.
 3. The used spares' inputs leave their tie nets.
 
 No cell is added, removed, moved or resized, fill included; the changed nets
