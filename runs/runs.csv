@@ -38,3 +38,4 @@ seed-signoff-2,"colorado_fei, whole sign-off from a fresh clone of 20c4237 (reco
 seed-signoff-2-eco,"colorado_fei_eco, whole sign-off from a fresh clone of 20c4237 (recorded)",0.191,0.00,0.092,,0,3468800,seed_attach_1.rst
 seed-signoff-2-metal,"colorado_fei_metal, whole sign-off from a fresh clone of 20c4237 (recorded)",0.191,0.00,0.092,,0,3468800,seed_attach_1.rst
 seed-signoff-2-lp,"colorado_fei_lp, whole sign-off from a fresh clone of 20c4237 (recorded)",0.293,0.00,0.077,0,0,3465331,seed_attach_1.rst
+seed-ci,"clean-clone CI of 1b2b5a4, make check 62 of 62 in 94 minutes",,,,,,,seed_attach_1.rst

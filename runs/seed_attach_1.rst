@@ -154,7 +154,10 @@ the lock beside it, and judged there by one call::
     make signoff SIGNOFF="signoff run signoff/colorado_fei.toml -j 8 --record"
 
 It ended with exit 0 after 121 minutes (01:26 to 03:27 UTC, signoff 1.6d, 8
-threads), beside a clean-clone CI run:
+threads). A clean-clone CI run (``bash .ci/run``, empty HOME) of commit
+1b2b5a4, which adds the equivalence test's second case, ran beside it from
+02:32 and passed all 62 steps of ``make check`` in 94 minutes, 14 of them
+in the equivalence test.
 
 ======================  =======================================================  ======================
 database                verdict                                                  sign-off folder done
